@@ -194,9 +194,11 @@ export HOLD_BUFFER_PERCENT = 40
 export GRT_LAYER_ADJUSTMENT = 0.10
 
 # Gcell edges that may overflow the global route before the stage stops.
-# About 50 stay at one track over, in single gcell columns where the M5
-# straps' vias to the rails cross the densest flop columns of the engines,
-# and at the top edge over the north-west SRAM; at no adjustment 15 stay.
+# 42 stay at one track over: in two gcell columns inside the south engines,
+# where the stacked vias from the M2 rails to an M5 strap cross the densest
+# horizontal demand (moving the straps by 2.7 um moved the columns with
+# them), and at the top edge over the north-west SRAM. 15 stay with no
+# adjustment at all, and the detailed route closes them without a marker.
 export GRT_OVERFLOW_LIMIT  = 60
 
 # The detailed route runs on more threads than the other steps, and stops
@@ -217,5 +219,9 @@ export GDS_FILES           = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7s
 export GDS_ALLOW_EMPTY     = fakeram.*
 
 
-# Rounds of the router's clock tree repair in the ECO stage
+# Rounds of the router's clock tree repair in the ECO stage, and the setup
+# slack (ps) under which its timing round runs. At 40 ps the round also
+# runs on a block that meets, and keeps setup and hold margin for the
+# sign-off extraction (setup 25 to 40 ps, hold 2.6 to 4.8 ps).
 export ECO_CLOCK_ROUNDS    = 3
+export ECO_SETUP_MARGIN    = 40

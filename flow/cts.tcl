@@ -17,7 +17,6 @@ reread_constraints
 # Setup at the slow corner, hold at the fast one
 # -----------------------------------------------------------------------------
 
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

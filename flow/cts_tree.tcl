@@ -102,7 +102,7 @@ clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
   -max_skew $::env(CTS_MAX_SKEW) \
-  -no_gate_clones \
+  {*}[tree_builder_args] \
   {*}$::env(CTS_ARGS)
 
 # The divided trees start behind the divider, its mux and the tap, so their
@@ -122,8 +122,11 @@ dict for {clock mux} $divided_mux {
 # on the way. A strong repeater at the mux drives the whole tap: the trial's
 # second repeater beside the divider cost 40 ps for a sharper edge at eight
 # flops.
-# The taps run 100 um on M6 and M7 at twice the width and spacing, which
-# halves their resistance and sharpens the edge at the divider flops.
+# The taps ask for twice the width and spacing on M6 and M7. The router
+# writes them at the least width all the same, since the kit's wide wires
+# need vias as wide as the metal, so the estimate here counts the taps
+# about 25 ps faster than they route; the ECO stage balances the trees
+# again on the extraction.
 set tap_master [$db findMaster $::env(CTS_TAP_BUF)]
 create_ndr -name clock_tap -width *2 -spacing *2
 set trunk_nets {}
@@ -414,7 +417,7 @@ foreach net [$block getNets] {
   }
 }
 set trunk_names [lsort -unique [lmap net $trunk_nets {$net getName}]]
-set_net_routing -layers [join $::env(CTS_TRUNK_LAYERS) -] $trunk_names
+keep_nets_on_layers [join $::env(CTS_TRUNK_LAYERS) -] $trunk_names
 puts "cts: [llength $trunk_names] trunk nets on $::env(CTS_TRUNK_LAYERS)"
 
 estimate_parasitics -placement

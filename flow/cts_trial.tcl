@@ -109,7 +109,7 @@ clock_tree_synthesis \
   -buf_list $::env(CTS_BUF_LIST) \
   -root_buf $::env(CTS_ROOT_BUF) \
   -max_skew $::env(CTS_MAX_SKEW) \
-  -no_gate_clones
+  {*}[tree_builder_args]
 
 array unset root_of
 set core_root [[$block findInst {u_clocks/u_mux_core/u_mux}] findITerm Y]
@@ -350,7 +350,7 @@ lappend trunk_names [$root_net getName]
 for {set index 0} {$index < $added} {incr index} {
   lappend trunk_names clk_core_delay_net_$index
 }
-set_net_routing -layers [join $::env(CTS_TRUNK_LAYERS) -] $trunk_names
+keep_nets_on_layers [join $::env(CTS_TRUNK_LAYERS) -] $trunk_names
 puts "cts_trial: [llength $trunk_names] trunk nets on $::env(CTS_TRUNK_LAYERS)"
 
 connect_supplies

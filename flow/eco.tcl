@@ -7,6 +7,7 @@ source flow/clock_roots.tcl
 source flow/units.tcl
 source flow/placement.tcl
 source flow/clock_budget.tcl
+source flow/clock_cells.tcl
 source flow/route_steps.tcl
 
 # The clock budget is read with the functional mode alone; the shift mode
@@ -21,21 +22,6 @@ set_routing_layers \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 
 set block [ord::get_db_block]
-
-# Worst setup and hold slack over both modes and corners
-proc worst_slacks {} {
-  set worst [dict create max 1e30 min 1e30]
-  foreach scene [get_scenes] {
-    foreach delay {max min} {
-      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
-      if {$path eq ""} {
-        error "eco: no $delay path in [get_name $scene]"
-      }
-      dict set worst $delay [expr {min([dict get $worst $delay], [get_property $path slack])}]
-    }
-  }
-  return [list [dict get $worst max] [dict get $worst min]]
-}
 
 # Master and place of every cell, to find what a repair touched
 proc cell_states {} {
@@ -74,21 +60,14 @@ lassign [budget_state] misses_before skew_before lines
 foreach line $lines {
   puts "eco: before: $line"
 }
-begin_trial
-set_thread_count $::env(DRT_THREADS)
-repair_clock_tree \
-  -judge_by skew \
-  -rounds $::env(ECO_CLOCK_ROUNDS) \
-  -route_args [list -droute_time_limit $::env(DRT_TIME_LIMIT)] \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
-set_thread_count $::env(NUM_CORES)
+even_clock_trees $::env(ECO_CLOCK_ROUNDS)
 reread_constraints
 lassign [budget_state] misses_after skew_after lines
 if {$misses_after < $misses_before || ($misses_after == $misses_before && $skew_after < $skew_before)} {
-  end_trial -keep
+  end_tree_trial 1
   set kept 1
 } else {
-  end_trial -undo
+  end_tree_trial 0
   set kept 0
   lassign [budget_state] misses_after skew_after lines
 }
@@ -99,8 +78,73 @@ puts [format "eco: clock tree repair %s, misses %d to %d, clk_core skew %.1f to 
   [expr {$kept ? "kept" : "taken back"}] $misses_before $misses_after $skew_before $skew_after]
 lappend figures [format "%-24s %12d" clock_repair_kept $kept]
 
+# -----------------------------------------------------------------------------
+# Leaf flavours into the windows
+# -----------------------------------------------------------------------------
+
+# Leaf buffers whose registers lie outside their window, less
+# CTS_WINDOW_MARGIN, step one threshold flavour faster or slower. The
+# flavours share their footprint and pins, so no wire moves and the
+# extraction stands; each pass is timed afresh.
+set flavors {R L SL}
+set swaps 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  collect_domains
+  set changed 0
+  dict for {clock window} $::clock_windows {
+    lassign $window lo hi
+    set low_limit [expr {$lo + $::env(CTS_WINDOW_MARGIN)}]
+    set high_limit [expr {$hi - $::env(CTS_WINDOW_MARGIN)}]
+    set root [domain_root $clock]
+    if {$root eq ""} {
+      continue
+    }
+    set by_leaf [dict create]
+    foreach iterm [dict get $::domain_pins $root] {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+        continue
+      }
+      dict lappend by_leaf [$driver getInst] $iterm
+    }
+    dict for {leaf iterms} $by_leaf {
+      set cell [[$leaf getMaster] getName]
+      if {![regexp {^BUF} $cell]} {
+        continue
+      }
+      lassign [arrival_spread $iterms] low mean high
+      if {$low eq "NA"} {
+        continue
+      }
+      set index [lsearch $flavors [cell_flavor $cell]]
+      if {$high > $high_limit && $low > $low_limit + 2.0 && $index < [llength $flavors] - 1} {
+        set step 1
+      } elseif {$low < $low_limit && $high < $high_limit - 2.0 && $index > 0} {
+        set step -1
+      } else {
+        continue
+      }
+      set master [[ord::get_db] findMaster [flavor_of $cell [lindex $flavors [expr {$index + $step}]]]]
+      if {$master ne "NULL"} {
+        $leaf swapMaster $master
+        incr changed
+      }
+    }
+  }
+  incr swaps $changed
+  puts "eco: leaf pass $pass, $changed buffers to another flavour"
+  if {$changed == 0} {
+    break
+  }
+}
+lappend figures [format "%-24s %12d" clock_leaf_swaps $swaps]
+lassign [budget_lines] lines misses
+foreach line $lines {
+  puts "eco: swapped: $line"
+}
+
 add_shift_mode
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing
 reread_constraints
 lassign [worst_slacks] setup hold
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, both modes" $setup $hold]
@@ -115,14 +159,14 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, both modes" $setup $
 # round would need a fresh extraction of the first, so it is a second run of
 # this stage on its result.
 set drc [file join [stage_dir eco] drc.rpt]
-set misses [expr {$setup < 0 || $hold < 0}]
+set misses [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < 0}]
 lappend figures [format "%-24s %12d" eco_rounds $misses]
 
 if {$misses} {
   set before [cell_states]
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
   # Cells that the repair left alone stay where they are.
@@ -168,8 +212,8 @@ detailed_route \
   -output_drc $drc \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_time_limit $::env(DRT_TIME_LIMIT) \
-  -verbose 1
+  -verbose 1 \
+  {*}[detail_route_args]
 set_thread_count $::env(NUM_CORES)
 
 filler_placement $::env(FILL_CELLS)

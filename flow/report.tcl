@@ -25,7 +25,7 @@ proc read_parasitics {} {
     }
   }
   if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_for_timing
     return extracted
   }
   estimate_parasitics -placement

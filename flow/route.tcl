@@ -42,14 +42,23 @@ if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
 
 estimate_parasitics -global_routing
 reread_constraints
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Setup repair runs only where the routes made a miss: on a met design it
+# resized 7,700 cells for margin, and their new pins put 5,000 gcell edges
+# over capacity again.
+if {[lindex [worst_slacks] 0] < 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement {*}$detail_place_args
 connect_supplies
-global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
+
+# The whole design is routed again: an incremental route here took the
+# platform's capacities and left 5,000 edges over, and a full route takes
+# ten seconds.
+global_route -congestion_report_file $congestion
 set overflow [global_overflow $congestion]
 lappend figures [format "%-24s %12d" repaired_route_overflow $overflow]
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
@@ -84,8 +93,8 @@ detailed_route \
   -output_drc $drc \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_time_limit $::env(DRT_TIME_LIMIT) \
-  -verbose 1
+  -verbose 1 \
+  {*}[detail_route_args]
 set_thread_count $::env(NUM_CORES)
 
 # -----------------------------------------------------------------------------

@@ -2,6 +2,21 @@
 # route_steps.tcl  Route checks and stage figures
 # =============================================================================
 
+# Worst setup and hold slack over both modes and corners
+proc worst_slacks {} {
+  set worst [dict create max 1e30 min 1e30]
+  foreach scene [get_scenes] {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] 0]
+      if {$path eq ""} {
+        error "no $delay path in [get_name $scene]"
+      }
+      dict set worst $delay [expr {min([dict get $worst $delay], [get_property $path slack])}]
+    }
+  }
+  return [list [dict get $worst max] [dict get $worst min]]
+}
+
 # Overflowing gcells in a congestion report, which global_route writes only
 # where the route overflows
 proc global_overflow {report} {
@@ -31,10 +46,9 @@ proc route_figures {stage drc} {
   set figures {}
   lappend figures [format "%-24s %12d" route_violations [drc_markers $drc]]
   set after_fill [file join [stage_dir $stage] drc_fill.rpt]
-  detailed_route -check_only -output_drc $after_fill
-  lappend figures [format "%-24s %12d" violations_after_fill [drc_markers $after_fill]]
+  lappend figures [format "%-24s %12d" violations_after_fill [count_route_violations $after_fill]]
   lappend figures [format "%-24s %12d" antennas [check_antennas -report_file [file join [stage_dir $stage] antenna.rpt]]]
-  lappend figures [format "%-24s %12d" wiring_faults [check_wiring]]
+  lappend figures [format "%-24s %12d" wiring_faults [count_wiring_faults]]
 
   set length 0.0
   set block [ord::get_db_block]

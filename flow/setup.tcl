@@ -4,6 +4,9 @@
 
 set_thread_count $::env(NUM_CORES)
 
+# Steps that need the router's own commands come from a file of the tool's
+source $::env(PNR_STEPS)
+
 proc read_libraries {} {
   define_corners {*}$::env(CORNERS)
   foreach corner $::env(CORNERS) {
@@ -113,6 +116,6 @@ proc route_trunks {} {
       error "route_trunks: no net $name"
     }
   }
-  set_net_routing -layers [join $::env(CTS_TRUNK_LAYERS) -] $names
+  keep_nets_on_layers [join $::env(CTS_TRUNK_LAYERS) -] $names
   puts "route_trunks: [llength $names] nets on $::env(CTS_TRUNK_LAYERS)"
 }

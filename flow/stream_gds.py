@@ -69,10 +69,26 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
 
-# Every via layer that the route uses must reach the GDS, at the numbers
-# of the platform's layer map.
+# Every via that the DEF's wiring names must reach the GDS with its shapes.
+# A via whose LEF was not read is dropped by the reader with a warning only.
+not_vias = {"RECT", "MASK", "NEW", "N", "S", "E", "W", "FN", "FS", "FE", "FW", "DO", "BY", "STEP"}
+used = set()
+with open(globals()["def"]) as source:
+    for line in source:
+        for name in re.findall(r"\)\s+([A-Za-z_][\w\[\]]*)", line):
+            if name not in not_vias:
+                used.add(name)
+lost = []
+for name in sorted(used):
+    cell = layout.cell("VIA_" + name)
+    if cell is None or cell.bbox().empty():
+        lost.append(name)
+print("stream_gds: %d vias named in the DEF, %d lost" % (len(used), len(lost)))
+if lost:
+    fail("vias without shapes in the GDS: %s" % ", ".join(lost[:8]))
+
+# Cut shapes per via layer, at the numbers of the platform's layer map
 vias = {"V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65, "V7": 75}
-counts = {}
 for name, number in sorted(vias.items()):
     index = layout.find_layer(number, 0)
     count = 0
@@ -81,11 +97,7 @@ for name, number in sorted(vias.items()):
         while not shapes.at_end():
             count += 1
             shapes.next()
-    counts[name] = count
     print("stream_gds: %s (%d/0) %d shapes" % (name, number, count))
-missing = [name for name in ("V1", "V2", "V3", "V4", "V5", "V6") if counts[name] == 0]
-if missing:
-    fail("no vias on %s in the GDS" % ", ".join(missing))
 
 layout.write(out)
 print("stream_gds: wrote %s with %d cells" % (out, layout.cells()))
