@@ -1,5 +1,5 @@
 # =============================================================================
-# pnr.mk  Layout stages through placement, on laypnr
+# pnr.mk  Layout stages from floorplan to GDS, on laypnr
 # =============================================================================
 
 BUILD     ?= build
@@ -7,6 +7,7 @@ BUILD     ?= build
 include flow/config.mk
 
 export FLOW_BUILD = $(BUILD)/flow
+export PNR_STEPS  = tools/pnr_steps.tcl
 PNR               = laypnr
 OPENROAD          = openroad
 PYTHON           ?= python3
@@ -16,44 +17,45 @@ PYTHON           ?= python3
 # -----------------------------------------------------------------------------
 
 # A stage reruns when the hash of its own scripts, settings and predecessor
-# changes, never on a file date alone.
+# changes, never on a file date alone. Every stage sources the router's own
+# steps through setup.tcl.
 LIB_VARS = TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES CORNERS DONT_USE_CELLS SET_RC_TCL
 
 floorplan_SCRIPT    = flow/floorplan.tcl
-floorplan_INPUTS    = flow/setup.tcl flow/units.tcl $(SYNTH_NETLIST_FILES) $(SDC_FILE)
+floorplan_INPUTS    = flow/setup.tcl $(PNR_STEPS) flow/units.tcl $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 floorplan_VARS      = $(LIB_VARS) DESIGN_NAME PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
                       REGION_DENSITY FENCE_DENSITY GATHER_DENSITY SRAM_HOLD_BUFFERS SRAM_CHANNEL_MIN MACRO_ROWS_HALO_X \
                       MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
                       TAP_CELL_NAME HOLD_BUF_CELL SCAN_SWAP_MAP
 
 macros_SCRIPT       = flow/macro_place.tcl
-macros_INPUTS       = flow/setup.tcl flow/pin_place.tcl $(FLOW_BUILD)/floorplan/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
+macros_INPUTS       = flow/setup.tcl $(PNR_STEPS) flow/pin_place.tcl $(FLOW_BUILD)/floorplan/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
 macros_VARS         = MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V NORTH_PIN_PITCH PDN_STRAP_PITCH PDN_M5_OFFSET
 
 grid_SCRIPT         = $(PDN_TCL)
-grid_INPUTS         = flow/setup.tcl $(TAPCELL_TCL) $(FLOW_BUILD)/macros/fbc.odb
+grid_INPUTS         = flow/setup.tcl $(PNR_STEPS) $(TAPCELL_TCL) $(FLOW_BUILD)/macros/fbc.odb
 grid_VARS           = TAP_CELL_NAME TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_STRAP_PITCH PDN_M5_OFFSET
 
 scan_swap_SCRIPT    = flow/scan_swap.tcl
-scan_swap_INPUTS    = flow/setup.tcl $(FLOW_BUILD)/grid/fbc.odb
+scan_swap_INPUTS    = flow/setup.tcl $(PNR_STEPS) $(FLOW_BUILD)/grid/fbc.odb
 scan_swap_VARS      = SCAN_SWAP_MAP
 
 global_place_SCRIPT = flow/global_place.tcl
-global_place_INPUTS = flow/setup.tcl flow/units.tcl flow/fences.tcl flow/placement.tcl $(SDC_FILE) \
+global_place_INPUTS = flow/setup.tcl $(PNR_STEPS) flow/units.tcl flow/fences.tcl flow/placement.tcl $(SDC_FILE) \
                       $(FLOW_BUILD)/scan_swap/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
 global_place_VARS   = $(LIB_VARS) PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED
 
 scan_stitch_SCRIPT  = flow/scan_stitch.tcl
-scan_stitch_INPUTS  = flow/setup.tcl flow/clock_roots.tcl $(FLOW_BUILD)/global_place/fbc.odb
+scan_stitch_INPUTS  = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl $(FLOW_BUILD)/global_place/fbc.odb
 scan_stitch_VARS    = SCAN_CHAINS SCAN_NO_TAIL SCAN_BUF_CELL SCAN_BUF_FANOUT
 
 place_SCRIPT        = flow/detail_place.tcl
-place_INPUTS        = flow/setup.tcl flow/placement.tcl flow/timing_report.tcl $(SDC_FILE) \
+place_INPUTS        = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl flow/timing_report.tcl $(SDC_FILE) \
                       $(FLOW_BUILD)/scan_stitch/fbc.odb
 place_VARS          = $(LIB_VARS) DONT_BUFFER_PORTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN PLACE_REPAIR_TIMING
 
 cts_trial_SCRIPT    = flow/cts_trial.tcl
-cts_trial_INPUTS    = flow/setup.tcl flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/timing_report.tcl \
+cts_trial_INPUTS    = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/timing_report.tcl \
                       $(SDC_FILE) $(FLOW_BUILD)/place/fbc.odb
 cts_trial_VARS      = $(LIB_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS CTS_MAX_SKEW
 
@@ -61,12 +63,12 @@ CTS_VARS            = CTS_BUF_LIST CTS_ROOT_BUF CTS_CLOCK_RC_LAYERS CTS_TRUNK_LA
                       CTS_TAP_SEGMENT CTS_DIVIDED_FLAVOR CTS_DIVIDER_CELLS CTS_SRAM_BUF CTS_SRAM_LEAD CTS_DELAY_BUFS CTS_WINDOW_MARGIN
 
 cts_tree_SCRIPT     = flow/cts_tree.tcl
-cts_tree_INPUTS     = flow/setup.tcl flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl \
+cts_tree_INPUTS     = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl \
                       flow/clock_cells.tcl $(SDC_FILE) $(FLOW_BUILD)/place/fbc.odb
 cts_tree_VARS       = $(LIB_VARS) $(CTS_VARS)
 
 cts_SCRIPT          = flow/cts.tcl
-cts_INPUTS          = flow/setup.tcl flow/placement.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/cts_tree/fbc.odb
+cts_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/cts_tree/fbc.odb
 cts_VARS            = $(LIB_VARS) CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
                       HOLD_BUFFER_PERCENT
 
@@ -75,14 +77,15 @@ ROUTE_VARS          = $(LIB_VARS) CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS SETUP_SLA
                       GRT_LAYER_ADJUSTMENT GRT_OVERFLOW_LIMIT DRT_THREADS DRT_TIME_LIMIT FILL_CELLS RCX_RULES
 
 route_SCRIPT        = flow/route.tcl
-route_INPUTS        = flow/setup.tcl flow/placement.tcl flow/route_steps.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+route_INPUTS        = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl flow/route_steps.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
                       $(FLOW_BUILD)/cts/fbc.odb
 route_VARS          = $(ROUTE_VARS)
 
 eco_SCRIPT          = flow/eco.tcl
-eco_INPUTS          = flow/setup.tcl flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl flow/route_steps.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+eco_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl \
+                      flow/clock_cells.tcl flow/route_steps.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
                       $(FLOW_BUILD)/route/fbc.odb
-eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS
+eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS ECO_SETUP_MARGIN CTS_WINDOW_MARGIN
 
 PNR_STAGES = floorplan macros grid scan_swap global_place scan_stitch place cts_trial cts_tree cts route eco
 
@@ -131,7 +134,7 @@ $(FLOW_BUILD)/%/fbc.odb: $(FLOW_BUILD)/%/inputs.sha
 # Figures of a stage behind the clock tree, in a session of their own: the
 # latency budget is read with the functional mode alone, since a pin's
 # arrival in a session with both modes is the later of the two.
-REPORT_INPUTS = flow/report.tcl flow/setup.tcl flow/clock_roots.tcl flow/units.tcl flow/clock_budget.tcl \
+REPORT_INPUTS = flow/report.tcl flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/clock_budget.tcl \
                 flow/timing_report.tcl flow/stage_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(FLOW_BUILD)/%/report.txt: $(FLOW_BUILD)/%/fbc.odb $(REPORT_INPUTS)
