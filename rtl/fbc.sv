@@ -141,8 +141,9 @@ module fbc
   logic [CFG_BITS-1:0]       row_cfg;
   logic [7:0]                tiles_sent;
   logic [ENGINES-1:0]        pair_valid;
-  logic [ENGINES-1:0][511:0] tile_a;
-  logic [ENGINES-1:0][511:0] tile_b;
+  logic [ENGINES-1:0]        send_a;
+  logic [ENGINES-1:0]        send_b;
+  logic [ENGINES-1:0][511:0] pair_tile;
   logic [ENGINES-1:0]        pair_band_last;
   logic [ENGINES-1:0]        pair_take;
 
@@ -179,8 +180,9 @@ module fbc
       .row_band_last  (row_band_last),
       .row_cfg        (row_cfg),
       .pair_valid     (pair_valid[e]),
-      .tile_a         (tile_a[e]),
-      .tile_b         (tile_b[e]),
+      .send_a         (send_a[e]),
+      .send_b         (send_b[e]),
+      .pair_tile      (pair_tile[e]),
       .pair_band_last (pair_band_last[e]),
       .pair_take      (pair_take[e])
     );
@@ -202,8 +204,9 @@ module fbc
     .scan_en        (scan_en),
     .quarter_phase  (quarter_phase),
     .pair_valid     (pair_valid),
-    .tile_a         (tile_a),
-    .tile_b         (tile_b),
+    .send_a         (send_a),
+    .send_b         (send_b),
+    .pair_tile      (pair_tile),
     .pair_band_last (pair_band_last),
     .pair_take      (pair_take),
     .tile_valid     (tile_valid),

@@ -12,8 +12,9 @@ module fbc_engine (
   input  logic                          row_band_last,
   input  logic [fbc_pkg::CFG_BITS-1:0]  row_cfg,
   output logic                          pair_valid,
-  output logic [511:0]                  tile_a,
-  output logic [511:0]                  tile_b,
+  input  logic                          send_a,
+  input  logic                          send_b,
+  output logic [511:0]                  pair_tile,
   output logic                          pair_band_last,
   input  logic                          pair_take
 );
@@ -309,8 +310,9 @@ module fbc_engine (
     pair_band_last <= band_last_late;
   end
 
-  assign tile_a = ~tile_a_n;
-  assign tile_b = ~tile_b_n;
+  // The packer's selects pick the tile here, so that 512 wires leave the
+  // engine instead of 1,024. The tile is zero unless the packer takes it.
+  assign pair_tile = ({512{send_a}} & ~tile_a_n) | ({512{send_b}} & ~tile_b_n);
 
   always_ff @(posedge clk) begin
     if (rst) begin

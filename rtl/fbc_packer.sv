@@ -12,8 +12,9 @@ module fbc_packer
 
   // Engines
   input  logic [ENGINES-1:0]            pair_valid,
-  input  logic [ENGINES-1:0][511:0]     tile_a,
-  input  logic [ENGINES-1:0][511:0]     tile_b,
+  output logic [ENGINES-1:0]            send_a,
+  output logic [ENGINES-1:0]            send_b,
+  input  logic [ENGINES-1:0][511:0]     pair_tile,
   input  logic [ENGINES-1:0]            pair_band_last,
   output logic [ENGINES-1:0]            pair_take,
 
@@ -76,18 +77,16 @@ module fbc_packer
     end
   end
 
-  // One select for each tile, all low in a period with no tile
-  logic [ENGINES-1:0] select_a;
-  logic [ENGINES-1:0] select_b;
-
+  // One select for each tile, all low in a period with no tile. The engines
+  // apply them, so each sends zero unless its tile is chosen.
   always_ff @(posedge clk) begin
     if (rst) begin
-      select_a <= '0;
-      select_b <= '0;
+      send_a <= '0;
+      send_b <= '0;
     end else if (choose_step) begin
       for (int e = 0; e < ENGINES; e++) begin
-        select_a[e] <= pair_valid[engine_ptr] && (engine_ptr == 3'(e)) && !second;
-        select_b[e] <= pair_valid[engine_ptr] && (engine_ptr == 3'(e)) && second;
+        send_a[e] <= pair_valid[engine_ptr] && (engine_ptr == 3'(e)) && !second;
+        send_b[e] <= pair_valid[engine_ptr] && (engine_ptr == 3'(e)) && second;
       end
     end
   end
@@ -97,7 +96,7 @@ module fbc_packer
   // ===========================================================================
 
   // A group register loads zero when the tile comes from another group, so
-  // that stage 2 is an OR with no select.
+  // that both stages are an OR with no select.
   logic [GROUPS-1:0][511:0] group_tile;
   logic                     group_valid;
   logic                     group_last;
@@ -113,9 +112,7 @@ module fbc_packer
     always_comb begin
       group_next = '0;
       for (int i = 0; i < SIZE; i++) begin
-        group_next = group_next
-                   | ({512{select_a[FIRST + i]}} & tile_a[FIRST + i])
-                   | ({512{select_b[FIRST + i]}} & tile_b[FIRST + i]);
+        group_next = group_next | pair_tile[FIRST + i];
       end
     end
 
