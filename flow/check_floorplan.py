@@ -287,6 +287,34 @@ def check_layers(settings):
     report("routing layers", ok, ", ".join(f"{n} {v}" for n, v in values.items()))
 
 
+def check_routed_layers(settings, path):
+    """Layers of the signal wires in a routed DEF, read line by line."""
+    order = [f"M{i}" for i in range(1, 10)]
+    low = order.index(settings["MIN_ROUTING_LAYER"])
+    high = order.index(settings["MAX_ROUTING_LAYER"])
+    segments = {}
+    in_nets = False
+    with open(path) as file:
+        for line in file:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            # A wire has two points; a via or a patch has one.
+            match = re.search(r"(?:ROUTED|NEW)\s+(\S+)(?:\s+\d+)?\s+\([^)]*\)\s+\(", line)
+            if match:
+                segments[match.group(1)] = segments.get(match.group(1), 0) + 1
+    if not segments:
+        raise ValueError(f"{path}: no routed wiring in NETS")
+    outside = {name: count for name, count in segments.items()
+               if name not in order or not low <= order.index(name) <= high}
+    text = ", ".join(f"{name} {segments[name]}" for name in sorted(segments))
+    report("routed layers", not outside, f"segments by layer: {text}")
+
+
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
@@ -499,6 +527,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--global", dest="global_def", required=True, help="DEF after global placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--routed", help="routed DEF, whose wiring layers are checked")
     args = parser.parse_args()
 
     try:
@@ -523,6 +552,12 @@ def main():
     check_layers(settings)
     check_scan(settings, cells, placed)
     check_density(settings, cells, layout, global_place)
+    if args.routed:
+        try:
+            check_routed_layers(settings, args.routed)
+        except (OSError, ValueError) as error:
+            print(f"check_floorplan: cannot read the routed DEF: {error}")
+            return 2
 
     if FAILURES:
         print(f"check_floorplan: FAIL ({', '.join(FAILURES)})")

@@ -48,6 +48,9 @@ export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(strip $(call corner_libs,SS) $(MACRO_LIB_FILES))
 export FAST_LIB_FILES      = $(strip $(call corner_libs,FF) $(MACRO_LIB_FILES))
 
+# The typical corner is used for the hand-off views alone.
+export TYPICAL_LIB_FILES   = $(strip $(call corner_libs,TT) $(MACRO_LIB_FILES))
+
 # DFFHQx4 has no scan twin, and the SDFH cells come in only by the swap.
 export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -109,7 +112,10 @@ export MAX_ROUTING_LAYER     = M7
 export PDN_TCL             = flow/power_grid.tcl
 export TAPCELL_TCL         = flow/tapcell.tcl
 export TAP_DISTANCE        = 25
-export PDN_STRAP_PITCH     = 5.4
+# M5 and M6 straps at 10.8 um: at 5.4 um the static drop was 0.39%, and
+# the M2-to-M5 via stacks and the M6 straps took the tracks of 91 gcell
+# edges that overflowed the global route at 63% utilization.
+export PDN_STRAP_PITCH     = 10.8
 export PDN_M5_OFFSET       = 0.3
 
 # -----------------------------------------------------------------------------

@@ -99,7 +99,7 @@ foreach name $north {
   }
 }
 
-# Pins sit between the M5 straps: five pins a strap pitch, the first 0.84 um
+# Pins sit between the M5 straps at a 1.08 um pitch, the first 0.84 um
 # past a strap pair, so that none lands on a strap's track.
 set pitch $::env(NORTH_PIN_PITCH)
 set strap $::env(PDN_STRAP_PITCH)

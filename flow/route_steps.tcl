@@ -41,7 +41,7 @@ proc drc_markers {report} {
 }
 
 # Figures of a routed design: the checker's markers after fill, antennas,
-# wiring faults and signal wire length
+# wiring faults, unrouted nets, unpowered pins and signal wire length
 proc route_figures {stage drc} {
   set figures {}
   lappend figures [format "%-24s %12d" route_violations [drc_markers $drc]]
@@ -50,7 +50,10 @@ proc route_figures {stage drc} {
   lappend figures [format "%-24s %12d" antennas [check_antennas -report_file [file join [stage_dir $stage] antenna.rpt]]]
   lappend figures [format "%-24s %12d" wiring_faults [count_wiring_faults]]
 
+  # Signal nets with two or more pins and no wire, and supply pins of cells
+  # that no supply net reaches
   set length 0.0
+  set unrouted 0
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -59,8 +62,20 @@ proc route_figures {stage drc} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set length [expr {$length + [microns [$wire getLength]]}]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
     }
   }
+  set unpowered 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unpowered
+      }
+    }
+  }
+  lappend figures [format "%-24s %12d" unrouted_nets $unrouted]
+  lappend figures [format "%-24s %12d" unpowered_pins $unpowered]
   lappend figures [format "%-24s %12.0f" wire_length_um $length]
   return $figures
 }
