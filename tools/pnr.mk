@@ -182,7 +182,7 @@ FINAL = $(FLOW_BUILD)/final
 
 define publish
 	@mkdir -p $(FINAL)
-	@for file in fbc.odb fbc.def fbc.v fbc.gds report.txt; do cp $(FLOW_BUILD)/$(1)/$$file $(FINAL)/$$file; done
+	@for file in fbc.odb fbc.def fbc.v fbc.spef fbc.gds report.txt; do cp $(FLOW_BUILD)/$(1)/$$file $(FINAL)/$$file; done
 	@echo "$(1)" > $(FINAL)/stage.txt
 	@echo "final: from $(1)"
 endef
@@ -218,9 +218,12 @@ CHECK_DEFS = --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
              --global $(FLOW_BUILD)/global_place/fbc.def \
              --placed $(FLOW_BUILD)/place/fbc.def
 
+# With FLOORPLAN_ROUTED set to a routed DEF, its wiring layers are checked too.
+FLOORPLAN_ROUTED ?=
+
 check-floorplan: $(FLOW_BUILD)/place/fbc.odb
 	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --regions $(FLOW_BUILD)/floorplan/regions.json \
-	  --lefs $(PICTURE_LEFS) $(CHECK_DEFS)
+	  --lefs $(PICTURE_LEFS) $(CHECK_DEFS) $(if $(FLOORPLAN_ROUTED),--routed $(FLOORPLAN_ROUTED))
 
 # The same check on a copy of the placed DEF with one SRAM turned R180 (S)
 # must fail.
@@ -242,3 +245,35 @@ check-floorplan-bad: $(FLOW_BUILD)/place/fbc.odb
 .PHONY: pnr-script
 pnr-script:
 	$(PNR) -threads $(NUM_CORES) -exit $(SCRIPT)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and both modes' SDC of
+# the final stage. Each Liberty view is written in a session of its own.
+VIEW_DIR     = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_SDC     = $(VIEW_DIR)/model.sdc
+
+.PHONY: views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fbc_$(corner).lib) $(VIEW_DIR)/fbc.lef
+	@cp $(FINAL)/fbc.gds $(FINAL)/fbc.def $(FINAL)/fbc.spef $(VIEW_DIR)/
+	@cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEW_DIR)/
+	@echo "views: from $$(cat $(FINAL)/stage.txt)"
+	@ls -l $(VIEW_DIR)
+
+$(VIEW_SDC): $(SDC_FILE) $(FINAL)/stage.txt
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+
+$(VIEW_DIR)/fbc_%.lib: $(FINAL)/stage.txt $(VIEW_SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_LIB_FILES="$($(shell echo $* | tr a-z A-Z)_LIB_FILES)" \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || \
+	  { tail -20 $(VIEW_DIR)/views_$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "views: no $@"; exit 1; }
+
+$(VIEW_DIR)/fbc.lef: $(VIEW_DIR)/fbc_slow.lib
+	@test -s $@ || { echo "views: no $@"; exit 1; }
