@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# landing.sh  Landing checks: model, bench, flow, early sign-off
+# landing.sh  Landing checks: model, bench, routed flow, early sign-off
 # =============================================================================
 
 set -u
@@ -48,7 +48,16 @@ step place make place
 step equiv-place make equiv-place
 step floorplan-check make check-floorplan
 step floorplan-check-bad make check-floorplan-bad
-signoff_step early --early build/flow/place/fbc.def --out build/signoff/landing-early
+
+# Clock trees, routing and ECO at full size, then the last netlist, the
+# routed layers and the early sign-off on the final layout
+step cts make cts
+step route make final
+step route-gate make check-route
+step route-gate-bad make check-route-bad
+step equiv-final make equiv-place EQUIV_STAGE=eco
+step floorplan-check-routed make check-floorplan FLOORPLAN_ROUTED=build/flow/final/fbc.def
+signoff_step early --early build/flow/final/fbc.def --out build/signoff/landing-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

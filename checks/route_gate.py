@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+# =============================================================================
+# route_gate.py  Routed-stage gate: router markers, wiring, slack, budgets
+# =============================================================================
+
+import argparse
+import re
+import sys
+
+# Figures of the stage report that must be exactly zero
+ZERO_FIGURES = ["route_violations", "violations_after_fill", "antennas", "wiring_faults", "unrouted_nets",
+                "unpowered_pins"]
+
+SLACK_HEADER = re.compile(r"^mode\s+group\s+scene\s+check\s+wns_ps\s+tns_ps\s+ends$")
+SLACK_LINE = re.compile(r"^(func|shift)\s+(.+?)\s+(\S+)\s+(setup|hold)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(\d+)$")
+BUDGET_HEADER = re.compile(r"^clock\s+sinks\s+min_ps\s+mean_ps\s+max_ps\s+skew_ps\s+budget_ps\s+result$")
+BUDGET_LINE = re.compile(r"^(clk_\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(\S+)\s+(\w+)$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_pending(path):
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                names.add(line.split()[0])
+    return names
+
+
+def read_report(path):
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    figures = {}
+    slacks = []
+    budgets = []
+    section = None
+    for line in lines:
+        text = line.strip()
+        if SLACK_HEADER.match(text):
+            section = "slack"
+            continue
+        if BUDGET_HEADER.match(text):
+            section = "budget"
+            continue
+        if not text:
+            section = None
+            continue
+        if section == "slack":
+            match = SLACK_LINE.match(text)
+            if not match:
+                raise Unreadable(f"slack line not understood: {text}")
+            slacks.append(match.groups())
+            continue
+        if section == "budget":
+            match = BUDGET_LINE.match(text)
+            if not match:
+                raise Unreadable(f"latency line not understood: {text}")
+            budgets.append(match.groups())
+            continue
+        parts = text.split()
+        if len(parts) == 2:
+            figures[parts[0]] = parts[1]
+    for name in ZERO_FIGURES:
+        if name not in figures:
+            raise Unreadable(f"no figure {name}")
+    if not slacks:
+        raise Unreadable("no slack table")
+    if not budgets:
+        raise Unreadable("no clock latency table")
+    return figures, slacks, budgets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--pending", required=True)
+    args = parser.parse_args()
+
+    try:
+        pending = read_pending(args.pending)
+        figures, slacks, budgets = read_report(args.report)
+    except (OSError, Unreadable) as error:
+        print(f"route gate: {args.report} cannot be read: {error}")
+        return 2
+
+    misses = 0
+
+    def judge(name, ok, text):
+        nonlocal misses
+        if ok:
+            status = "pass"
+        elif name in pending:
+            status = "open"
+        else:
+            status = "FAIL"
+            misses += 1
+        print(f"{status:5} {name:34} {text}")
+
+    for name in ZERO_FIGURES:
+        value = int(figures[name])
+        judge(f"flow-{name}", value == 0, f"{value} (must be 0)")
+
+    for mode, group, scene, check, wns, tns, ends in slacks:
+        if wns == "none":
+            judge(f"flow-slack", False, f"{mode} {group} {scene} {check}: no paths")
+            continue
+        judge("flow-slack", float(wns) >= 0.0,
+              f"{mode} {group} {scene} {check} {float(wns):+.1f} ps over {ends} endpoints")
+
+    for clock, sinks, low, mean, high, skew, budget, result in budgets:
+        judge("flow-latency", result == "meets", f"{clock} {low} to {high} ps against {budget}")
+
+    print(f"route gate: {'FAIL' if misses else 'pass'} ({misses} misses) on {args.report}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
