@@ -188,7 +188,7 @@ sim-divider-bad: sim-lists
 # -----------------------------------------------------------------------------
 
 SCAN_DIR       := $(SIM_ROOT)/build/scan
-SCAN_NETLIST   ?= build/flow/place/fbc.v
+SCAN_NETLIST   ?= build/flow/final/fbc.v
 SCAN_REFERENCE ?= build/flow/place/fbc.v
 SCAN_STITCH    ?= build/flow/scan_stitch/chains.txt
 SCAN_BREAK     ?= 5
