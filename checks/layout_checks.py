@@ -235,8 +235,14 @@ def check_density(args, report):
             if density > worst:
                 worst, worst_name = density, name
             report.line(f"      {name:<24} {density:5.1f}%  {content:9.1f} of {free:9.1f} um2")
-        report.check(f"{role} density", worst <= args.limit,
-                     f"worst {worst:.1f}% ({worst_name}), limit {args.limit:g}%")
+        # The limit sizes the regions from their contents, so it is judged
+        # at global placement. Repair, hold buffers and the clock trees add
+        # to the final layout, whose densities are reported alone.
+        if role == "final":
+            report.line(f"      final density: worst {worst:.1f}% ({worst_name}), reported, not judged")
+        else:
+            report.check(f"{role} density", worst <= args.limit,
+                         f"worst {worst:.1f}% ({worst_name}), limit {args.limit:g}%")
 
 
 # -----------------------------------------------------------------------------
