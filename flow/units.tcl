@@ -5,10 +5,17 @@
 # Instance name patterns, first match wins. Engines carry their index. A unit
 # of "-" leaves the cell to its neighbours: the packer's unnamed gates go to
 # the first gather stage or the rest of the packer by what they drive.
+# The output buffer's registers and the clk_quarter reset synchronizer join
+# the output port's fence. Left free, 195
+# release registers were placed beside the line buffer, where the band
+# completions come from, 128 tag registers along the gather channel and the
+# clk_quarter synchronizer in the middle region, and the clk_quarter tree
+# grew to eight levels (420 to 435 ps) to reach them.
 set ::unit_patterns {
   half_divider     {^u_clocks[./][^/]*half}
   quarter_divider  {^u_clocks[./][^/]*quarter}
   clocks           {^u_clocks[./]}
+  out_port         {^u_resets[./]u_quarter_sync}
   resets           {^u_resets[./]}
   in_port          {^u_in_port[./]}
   line_buffer      {^u_line_buffer[./]}
@@ -17,6 +24,7 @@ set ::unit_patterns {
   gather           {^u_packer[./]group}
   -                {^u_packer[./]_[0-9]+_$}
   packer           {^u_packer[./]}
+  out_port         {^u_out_buffer[./](?!u_set)[a-z]}
   out_buffer       {^u_out_buffer[./]}
   out_port         {^u_out_port[./]}
 }
