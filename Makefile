@@ -28,17 +28,18 @@ test:
 .PHONY: check-route check-route-bad
 
 ROUTE_REPORT = $(BUILD)/flow/final/report.txt
+ROUTE_STAGE  = $(BUILD)/flow/route/report.txt
 ROUTE_BAD    = $(BUILD)/flow/route_bad
 
 check-route:
-	python3 checks/route_gate.py --report $(ROUTE_REPORT) --pending signoff/pending
+	python3 checks/route_gate.py --report $(ROUTE_REPORT) --route-report $(ROUTE_STAGE) --pending signoff/pending
 
 # The gate must fail on a copy of the report with one hold slack below zero.
 check-route-bad:
 	@mkdir -p $(ROUTE_BAD)
 	sed -E '0,/^(func +clk_core +fast +hold +)[0-9.]+/s//\1-1.0/' $(ROUTE_REPORT) > $(ROUTE_BAD)/report.txt
 	@if cmp -s $(ROUTE_REPORT) $(ROUTE_BAD)/report.txt; then echo "check-route-bad: no slack was changed"; exit 1; fi
-	@python3 checks/route_gate.py --report $(ROUTE_BAD)/report.txt --pending signoff/pending \
+	@python3 checks/route_gate.py --report $(ROUTE_BAD)/report.txt --route-report $(ROUTE_STAGE) --pending signoff/pending \
 	  > $(ROUTE_BAD)/gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(ROUTE_BAD)/gate.log; \
 	  if [ $$status -ne 1 ]; then echo "check-route-bad: the gate ended $$status, not 1"; exit 1; fi; \
 	  echo "check-route-bad: the gate failed on a negative hold slack, as it must"

@@ -11,6 +11,9 @@ import sys
 ZERO_FIGURES = ["route_violations", "violations_after_fill", "antennas", "wiring_faults", "unrouted_nets",
                 "unpowered_pins"]
 
+# Gcell edges over capacity at the first global route and after repair
+OVERFLOW_FIGURES = ["global_route_overflow", "repaired_route_overflow"]
+
 SLACK_HEADER = re.compile(r"^mode\s+group\s+scene\s+check\s+wns_ps\s+tns_ps\s+ends$")
 SLACK_LINE = re.compile(r"^(func|shift)\s+(.+?)\s+(\S+)\s+(setup|hold)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(\d+)$")
 BUDGET_HEADER = re.compile(r"^clock\s+sinks\s+min_ps\s+mean_ps\s+max_ps\s+skew_ps\s+budget_ps\s+result$")
@@ -78,27 +81,38 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--route-report", required=True, help="report of the route stage, for its overflow")
     args = parser.parse_args()
 
     try:
         pending = read_pending(args.pending)
         figures, slacks, budgets = read_report(args.report)
+        route_figures, _, _ = read_report(args.route_report)
+        for name in OVERFLOW_FIGURES:
+            if name not in route_figures:
+                raise Unreadable(f"no figure {name} in {args.route_report}")
     except (OSError, Unreadable) as error:
-        print(f"route gate: {args.report} cannot be read: {error}")
+        print(f"route gate: {args.report} or {args.route_report} cannot be read: {error}")
         return 2
 
     misses = 0
+    listed = 0
 
     def judge(name, ok, text):
-        nonlocal misses
+        nonlocal misses, listed
         if ok:
             status = "pass"
         elif name in pending:
             status = "open"
+            listed += 1
         else:
             status = "FAIL"
             misses += 1
         print(f"{status:5} {name:34} {text}")
+
+    for name in OVERFLOW_FIGURES:
+        value = int(route_figures[name])
+        judge("flow-route_overflow", value == 0, f"{name} {value} gcell edges (must be 0)")
 
     for name in ZERO_FIGURES:
         value = int(figures[name])
@@ -114,7 +128,8 @@ def main():
     for clock, sinks, low, mean, high, skew, budget, result in budgets:
         judge("flow-latency", result == "meets", f"{clock} {low} to {high} ps against {budget}")
 
-    print(f"route gate: {'FAIL' if misses else 'pass'} ({misses} misses) on {args.report}")
+    print(f"route gate: {'FAIL' if misses else 'pass'} ({misses} misses, {listed} open items listed in "
+          f"{args.pending}) on {args.report}")
     return 1 if misses else 0
 
 
