@@ -85,7 +85,9 @@ or run that covers it. Testbench runs are named by their plusargs in
      - Two dividers, each at the centre of its domain, tapped ahead of the
        ``clk_core`` tree; windows of 350 to 380 ps and 370 to 410 ps.
      - trial clock tree on the placed database (``make cts-trial``,
-       record ``runs/cts_trial.rst``, still missing), then the sign-off tree
+       ``runs/cts_trial.rst``), the sign-off trees with the own skew,
+       insertion and crossing-skew checks at SS and FF (``make checks``,
+       run route63f in ``runs/route63.rst``)
    * - R8
      - Rate control that reserves one worst-case code lets pixel 30 overrun
        the tile by W - C bits.
@@ -99,7 +101,9 @@ or run that covers it. Testbench runs are named by their plusargs in
      - high
      - Region widths derived from contents at 65% or less, six engines in
        the middle and two in the east band.
-     - CI floorplan check (cell density per region after global placement)
+     - CI floorplan check (cell density per region after global
+       placement), and ``make checks-density`` after global placement and
+       on the routed layout (run route63f)
    * - R10
      - The cell budget left out the gather, kept registers, row bus
        repeaters and hold buffers.
@@ -111,7 +115,9 @@ or run that covers it. Testbench runs are named by their plusargs in
        loop that fits 1.8 ns can still miss if the cut is uneven.
      - low
      - The cut is fixed in the RTL, each stage budgeted at about 690 ps.
-     - per-stage slack at synthesis and placement in the run records
+     - per-stage slack at synthesis and placement in the run records, and
+       in the flow's report of every stage from the clock tree on (loop
+       stage rows of ``runs/excerpts/route_report.txt``)
 
 2 Cases from the second review
 ==============================

@@ -392,7 +392,10 @@ latency returns to its fixed value.
 
 The packer takes finished tiles in tile order, one per ``clk_quarter`` cycle,
 through a registered two-level gather, and writes each tile to the output
-buffer. A tile is one 256-bit word in each of the two banks of a set, bits
+buffer. On its choose step it registers one select for each tile of each
+engine (``send_a``, ``send_b``). The engine applies them to its finished-pair
+store and sends a single 512-bit tile (``pair_tile``), which is zero unless
+the packer takes it, so both gather stages are plain OR trees. A tile is one 256-bit word in each of the two banks of a set, bits
 255:0 in bank 0. Even tiles of the sequence go to set 0 and odd tiles to set
 1, each set holding 64 tiles.
 
@@ -455,9 +458,9 @@ sets, because a set is written only after its last read.
 ============
 
 The die is a rectangle 1.4 times as wide as it is tall, sized so that the
-standard cells and macros of the first synthesis fill 63% of the core. At
-seven engines the cells take 13,553 um2 and the macros 17,460 um2, which gives
-a core of 262.71 x 187.38 um (49,227 um2) inside a die of 264.87 x 189.54 um.
+standard cells and macros of the synthesis fill 63% of the core. At seven
+engines the cells take 13,534 um2 and the macros 17,460 um2, which gives a
+core of 262.55 x 187.38 um (49,196 um2) inside a die of 264.71 x 189.54 um.
 
 The data flow runs west to east, and the core is split into three regions
 whose widths follow from their contents at a density of at most 65%, as
@@ -466,30 +469,33 @@ listed below.
 ========= ================== ======================================================
 Region    x (um)             Contents
 ========= ================== ======================================================
-West      1.1 to 88.1        input registers along the west edge, the line buffer as
+West      1.1 to 88.0        input registers along the west edge, the line buffer as
                              two rows of four macros, the clk_half divider
-Middle    88.1 to 175.2      distributor, first gather stage, five engines on either
-                             side of the row bus
-East      175.2 to 263.8     output buffer pairs in the north-east and south-east
-                             corners, packer, two engines, output port, clk_quarter
-                             divider
+Middle    88.0 to 174.2      distributor, first gather stage, five engines, three
+                             north and two south of the row bus
+East      174.2 to 263.6     output buffer pairs in the north-east and south-east
+                             corners, packer, two engines, output port with the
+                             output buffer's registers, clk_quarter divider
 ========= ================== ======================================================
 
 Bank m of line-buffer set 0 faces bank m of set 1 across a channel that holds
 their shared write data and read mux. Both macro kinds have their pins on one
 long edge on M4 and block M1 to M4, so each is placed R0 or MY with that edge
 toward the logic. Signals cross the macros on M5 to M7. Each engine has a
-fence of its own, sized to about 63%, which is removed after global placement
-so that repair buffers can be placed.
+fence of its own, sized to about 65%, which is removed after global placement
+so that repair buffers can be placed. Every clk_quarter register stands in
+the east region, so that the clk_quarter tree spans that region alone.
 
 The ``in_*`` pins are spread over the west edge and the ``out_*`` pins over the
 middle of the east edge, on horizontal layers. Clock, reset, sync and scan
 pins are at the middle of the north edge. Signals route on M2 to M7 and
 clocks on M4 to M7.
 
-The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
-M7 straps at a 10.8 um pitch that carry the block's supply pins. M5 straps
-cross every macro to reach its M4 supply pins.
+The power grid has M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, and
+M7 straps at a 21.6 um pitch that carry the block's supply pins. M5 straps
+cross every macro to reach its M4 supply pins. The static drop was 0.39%
+with straps at 5.4 um, against the 3% limit, and the wider pitch frees the
+M3, M4 and M6 tracks that the strap vias took where the tile wires cross.
 
 12 Timing budget
 ================

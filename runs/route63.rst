@@ -1,0 +1,81 @@
+.. =============================================================================
+.. route63.rst  Routing from the 63% start
+.. =============================================================================
+
+===================================
+Run record: routing from 63% start
+===================================
+
+1 Starting point
+================
+
+The first routed layout (run route60, ``runs/signoff_full1.rst``) started
+at 60% utilization, because at the specification's 63% the global route
+overflowed. The runs below took the block from a 63% start to a clean
+detailed route with the flow of commit 1b7fdad and later. Each run was made
+from scratch, from the floorplan stage on, with 4 threads and 8 for the
+detailed route.
+
+2 Runs
+======
+
+The runs are listed below with the change that each one tried. Overflow is
+the count of gcell edges over capacity at the first global route and after
+the repairs that follow it. Timing is the flow's own report, after the ECO
+stage for the runs that were kept and after the clock tree stage for the
+others.
+
+========= ======================================= =========== ===== ======== ======= ==================================
+Run       Change                                  Overflow    DRC   Setup    Hold    Result
+========= ======================================= =========== ===== ======== ======= ==================================
+route63a  flow of 1b7fdad at 63%                  91          -     +20.5    +4.5    stopped at global route
+route63b  M5 and M6 straps at 10.8 um             30, 54      0     +29.4    +5.9    routed, over the overflow goal
+route63c  one tile leaves each engine (081362b)   3, 3        0     +40.0    +5.8    routed; clk_quarter late, kept
+route63d  input strip sized for hold buffers      46, 52      -     +19.0    +5.2    worse, taken back
+route63e  release registers in the port fence     -           -     -        -       trees later still, stopped
+route63f  out_buffer registers in the port fence  see below
+========= ======================================= =========== ===== ======== ======= ==================================
+
+3 Causes and fixes
+==================
+
+In route63a the overflowing gcells held 1,080 net entries, 439 of them on
+packer nets and 425 on the repeaters of those nets. They lay in single gcell
+columns across the gather channel and the engines beside it, at x = 120.2,
+136.4 and 152.6 um, which are M5 strap positions: the stacked vias from the
+M2 rails to each strap pair take M3 and M4 tracks, and there the tile wires
+of every engine run across. A second group lay in the north-west corner, where
+the input strip meets the first line-buffer macro.
+
+The static drop with straps at 5.4 um was 0.39% against the 3% limit (run
+full1), so the straps moved to a 10.8 um pitch (route63b). That halved the
+via columns and freed M6 tracks over the macros, and the first global
+route fell from 91 to 30 edges, but repair buffers brought it back to 54.
+
+The packer took two 512-bit tiles from each engine and selected one, so
+7,168 wires ran from the engines to the first gather stage. With the selects
+registered in the packer and applied inside each engine (commit 081362b),
+3,584 wires remain and the gather is an OR tree. The global route of
+route63c overflowed on 3 edges, one track each: two in the north-west corner
+and one beside the distributor. Its detailed route was clean, setup was
++40.0 ps and hold +5.8 ps after the ECO stage, and both netlists proved
+equal to the RTL.
+
+In route63c the clock tree stage placed 3,004 hold buffers for the
+compositor inputs in the 3.4 um input strip, which had been sized for the
+input port alone, and 400 input port cells were pushed into the line buffer
+channels. Sizing the strip for six hold buffers per input (route63d) made the
+north-west corner worse (37 edges there), so that change was taken back.
+
+route63c also left ``clk_quarter`` late: its tree had eight levels, its
+sinks were at 399.0 to 415.4 ps against the 370 to 410 ps window, and the
+own crossing check measured 60.4 ps at SS and 60.9 ps at FF from the
+packer's ``tile_data`` registers to the output buffer SRAMs, over the 60 ps
+limit. The tree spanned the die because 195 release registers of the output
+buffer, 128 tag registers and the ``clk_quarter`` reset synchronizer were
+placed in the west and middle regions, near the logic they read from. Fencing
+the release registers alone (route63e) still left the tag registers spread
+from x = 40 um to the east edge, and every tree came out later at the clock
+tree stage (``clk_core`` 376.8 to 393.2 ps), so the run was stopped. In
+route63f every named register of the output buffer and the ``clk_quarter``
+synchronizer join the output port's fence.
