@@ -190,7 +190,9 @@ endef
 route: $(FLOW_BUILD)/route/report.txt $(FLOW_BUILD)/route/fbc.gds
 	$(call publish,route)
 
-eco: $(FLOW_BUILD)/eco/report.txt $(FLOW_BUILD)/eco/fbc.gds
+# The route stage's report carries the global route overflow, which the
+# ECO stage's report does not repeat.
+eco: $(FLOW_BUILD)/route/report.txt $(FLOW_BUILD)/eco/report.txt $(FLOW_BUILD)/eco/fbc.gds
 	$(call publish,eco)
 
 final: eco
