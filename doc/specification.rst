@@ -494,8 +494,9 @@ clocks on M4 to M7.
 The power grid has M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, and
 M7 straps at a 21.6 um pitch that carry the block's supply pins. M5 straps
 cross every macro to reach its M4 supply pins. The static drop was 0.39%
-with straps at 5.4 um, against the 3% limit, and the wider pitch frees the
-M3, M4 and M6 tracks that the strap vias took where the tile wires cross.
+with straps at 5.4 um and is 1.43% at 10.8 um, against the 3% limit, and the
+wider pitch frees the M3, M4 and M6 tracks that the strap vias took where the
+tile wires cross.
 
 12 Timing budget
 ================

@@ -19,6 +19,14 @@ place-e8 836c562    detailed placement +35.8    0        +8.6     0.0958 gp     
 syn-e7   55139e0    synthesis          met      0                                  30,630 um2, 73,426 cells
 place-e7 42fab5d    detailed placement +38.5    0        +14.6    0.0961 gp         70%, 79,818 cells
 route60  fc886c6    ECO, GDS           +29.9    0        +5.0     47 (27)    0     70.2%, 101,329 cells
+route63a 1b7fdad    clock tree         +20.5    0        +4.5     91                stopped at global route
+route63b 1b7fdad    route, GDS         +29.4    0        +5.9     30 (54)    0     73.2%, 100,440 cells
+syn-sel  081362b    synthesis          met      0                                  30,611 um2, 73,704 cells
+route63c 2626a78    ECO, GDS           +40.0    0        +5.8     3 (3)      0     73.5%, 102,262 cells
+route63d 2626a78    route              +19.0    0        +5.2     46 (52)          taken back
+route63e 2626a78    clock tree                                                     stopped, trees late
+route63f 63265de    ECO, GDS           +40.5    0        +5.8     15 (24)    0     73.3%, 102,183 cells
+route63g 63265de    route                                         18 (20)          taken back
 ======== ========== ================== ======== ======== ======== ========== ===== ========================
 
 The sign-off command's function checks were run on commit 55139e0 as run
@@ -29,8 +37,39 @@ of T3 stuck at 0 in one engine, and an inverted row-3 compare in an engine's
 band-last tag. Each is to get a better test.
 
 WNS and hold are the clk_core figures, which bind. Overflow is the global
-placement's final overflow (gp), not the router's. Cell counts leave out taps
-and macros.
+placement's final overflow (gp) for the placement runs, and for the routed
+runs the gcell edges over capacity at the first global route, with the count
+after repair in parentheses. Cell counts leave out taps, fill and macros.
+route63b to route63g carry uncommitted trials of the changes that the
+following commit made, and their record is ``route63.rst``. route63d and
+route63e give the clock tree stage's timing.
+
+The sign-off command's function checks were run again on commit 081362b as
+run mut-sel: lines 100% (605 of 605), branches 98.7% (310 of 314), mutants
+30 of 30 over all modules and 18 of 20 in control logic. The two survivors
+are the inverted row-3 compare of an engine's band-last tag, as before, and
+the packer's choose step inverted as the load condition of ``send_a`` and
+``send_b``. The second changes nothing at the ports: every pair transfer
+falls on ``quarter_phase`` 0 or 2 (the fixed phase of the ``clk_half`` start,
+the 70-cycle pair latency and the locked dividers), so ``pair_valid`` never
+changes on the edge before the choose step, and the selects that the mutant
+loads on the other steps are never sampled, because the group register
+loads only on the group step. A probe over 210 seeded bench runs counted
+343,092 group steps with no difference in the selects. Neither survivor can
+be caught by a test at the ports.
+
+The RTL was frozen at commit 081362b, the last change that a run called for
+(``route63.rst``). No later commit touches ``rtl/``.
+
+The whole sign-off runs are listed below.
+
+======== ========== ============ ===========================================
+Run      Commit     Layout       Verdict
+======== ========== ============ ===========================================
+full1    fc886c6    route60      28 passed, ``record`` failed (no row yet)
+full2    63265de    route63f     28 passed, ``record`` failed (stale pending row); figures recorded
+full3    bbb3324    route63f     see ``signoff_full2.rst``
+======== ========== ============ ===========================================
 
 The records are:
 
@@ -38,3 +77,5 @@ The records are:
   ENGINES
 * ``cts_trial.rst``, the trial clock tree against the clock budget
 * ``signoff_full1.rst``, the first routed layout and whole sign-off run
+* ``route63.rst``, routing from the 63% start and the last RTL change
+* ``signoff_full2.rst``, the whole sign-off runs on the 63% layout

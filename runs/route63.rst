@@ -33,7 +33,8 @@ route63b  M5 and M6 straps at 10.8 um             30, 54      0     +29.4    +5.
 route63c  one tile leaves each engine (081362b)   3, 3        0     +40.0    +5.8    routed; clk_quarter late, kept
 route63d  input strip sized for hold buffers      46, 52      -     +19.0    +5.2    worse, taken back
 route63e  release registers in the port fence     -           -     -        -       trees later still, stopped
-route63f  out_buffer registers in the port fence  see below
+route63f  out_buffer registers in the port fence  15, 24      0     +40.5    +5.8    every window met, kept
+route63g  VDD and VSS straps alternating          18, 20      -     -        -       no better, taken back
 ========= ======================================= =========== ===== ======== ======= ==================================
 
 3 Causes and fixes
@@ -79,3 +80,47 @@ from x = 40 um to the east edge, and every tree came out later at the clock
 tree stage (``clk_core`` 376.8 to 393.2 ps), so the run was stopped. In
 route63f every named register of the output buffer and the ``clk_quarter``
 synchronizer join the output port's fence.
+
+The clock tree stage of route63f put ``clk_quarter`` at 374.8 to 402.2 ps,
+and the ECO stage balanced the three trees into their windows. Its global
+route overflowed on 15 gcell edges and on 24 after repair, one track each, in
+the gcell columns of the M5 straps at x = 109.4 and 120.2 um where they cross
+the gather channel, and the detailed route was clean. A taller gather channel
+(at 30% in place of 40%) would have needed 65.8% in the engine fences, over
+the 65% rule, so it was not built. Alternating the VDD and VSS straps at half
+the pitch (route63g) spread the via stacks but gave 18 and 20 edges in other
+places, so it was taken back.
+
+4 Results
+=========
+
+The figures of route63f after the ECO stage (commit 63265de) are listed
+below, from the flow's report (``runs/excerpts/route_report.txt``). A second
+run of the flow from scratch in another build folder gave the same figures.
+
+============================ ===================================
+Figure                       Value
+============================ ===================================
+Start utilization            63.00% (core 262.55 x 187.38 um)
+Cells, fill excluded         102,183 (1,708 clock tree)
+Final utilization            73.3%
+Global route overflow        15 edges, 24 after repair
+Detailed route violations    0, also after fill
+clk_core setup at SS         +40.5 ps
+Hold at FF                   +5.8 ps
+Shift mode setup, hold       +6,349 ps, +5.8 ps
+Loop stage 1 and 2 setup     +42.1 and +81.6 ps
+clk_core insertion at SS     355.0 to 371.9 ps
+clk_half insertion at SS     375.2 to 385.1 ps
+clk_quarter insertion at SS  373.7 to 385.6 ps
+Worst crossing skew at SS    25.8 ps (registers)
+============================ ===================================
+
+5 Open
+======
+
+The global route is not free of overflow (``signoff/pending``). In the
+final layout 3,063 hold buffers of the compositor inputs stand in the input
+strip, and 485 of the 2,051 input port cells lie outside it, in the line
+buffer channels and the middle gap. The SRAM timing rests on typical-only
+views.
