@@ -68,7 +68,7 @@ Run      Commit     Layout       Verdict
 ======== ========== ============ ===========================================
 full1    fc886c6    route60      28 passed, ``record`` failed (no row yet)
 full2    63265de    route63f     28 passed, ``record`` failed (stale pending row); figures recorded
-full3    bbb3324    route63f     see ``signoff_full2.rst``
+full3    bbb3324    route63f     SIGNOFF PASS, 29 passed
 ======== ========== ============ ===========================================
 
 The records are:

@@ -46,4 +46,20 @@ estimates.
 3 Results of full3
 ==================
 
-The verdict of full3 is given in the README.
+With the record row gone from the pending list, full3 passed 29 checks,
+``record`` among them (26 figures within 2% of ``runs/signoff.csv``), and
+gave ``SIGNOFF PASS`` (``runs/excerpts/signoff_full3.txt``). Its figures equal
+those of full2. It took 38 minutes beside a CI run on the same machine.
+
+4 Notes and what was not checked
+================================
+
+The command's notes are kept in its log and not in the excerpts. Among them:
+the RTL comparison rests on random simulation for one of its 95,132 compare
+points (``u_in_port.spacing_ok``, 20,000 cycles) and is not a full proof
+there; the netlist equivalence holds ``scan_en`` at 0 and leaves out the 16
+scan outputs; the gate-level power leaves out glitch power; the DRC deck ran
+on 103 of the die's 513 windows; the exceptions listed with a reason
+(``rst_n``, ``scan_mode``, ``scan_en``) are not verified by the command.
+Clock slew at TT is 55.6 ps against the 60 ps limit (at the clk_quarter
+divider flop), the smallest margin of the clock checks.
