@@ -156,5 +156,6 @@ is answered in the design.
      - Insertion windows of 330 to 380 ps and 370 to 430 ps allow 100 ps of
        crossing skew.
      - The windows are 350 to 380 ps and 370 to 410 ps, 60 ps in all.
-     - trial clock tree (``runs/cts_trial.rst``) and the crossing-skew
-       report, both still open
+     - trial clock tree (``runs/cts_trial.rst``), the flow's window report
+       and the crossing-skew report at SS and FF of run route63f (worst
+       35.2 ps, ``runs/excerpts/crossing_skew.txt``)
