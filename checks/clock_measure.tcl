@@ -87,9 +87,20 @@ foreach clock [all_clocks] {
 # Parasitics
 # -----------------------------------------------------------------------------
 
+# A routed layout is timed from its extraction only.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "spef $::env(CHECK_SPEF)"
+} elseif {$routed} {
+  error "clock_measure: $::env(CHECK_DEF) is routed and no SPEF was given"
 } else {
   source $::env(SET_RC_TCL)
   if {$::env(CHECK_CLOCK_RC_LAYERS) ne ""} {
