@@ -23,7 +23,9 @@ CHECK_DIR           ?= $(BUILD)/checks
 CHECK_OUT           ?= $(CHECK_DIR)/$(CHECK_STAGE)
 
 CHECK_DEF           ?= $(CHECK_FLOW)/$(CHECK_STAGE)/fbc.def
-CHECK_SPEF          ?= $(wildcard $(CHECK_FLOW)/$(CHECK_STAGE)/fbc.spef)
+# A routed stage must have its SPEF; the others are estimated.
+CHECK_ROUTED_STAGES  = route eco final
+CHECK_SPEF          ?= $(if $(filter $(CHECK_STAGE),$(CHECK_ROUTED_STAGES)),$(CHECK_FLOW)/$(CHECK_STAGE)/fbc.spef)
 CHECK_FLOORPLAN_DEF ?= $(CHECK_FLOW)/floorplan/fbc.def
 CHECK_GLOBAL_DEF    ?= $(CHECK_FLOW)/global_place/fbc.def
 CHECK_REGIONS       ?= $(CHECK_FLOW)/floorplan/regions.json
@@ -175,35 +177,47 @@ checks:
 # that could not be read. The item named must be among the misses, and it is
 # one that passes on the layout as built. Tampered copies go to their own
 # folder.
-CHECK_BAD = $(CHECK_DIR)/bad/$(CHECK_STAGE)
+CHECK_BAD_DIR = $(CHECK_DIR)/bad/$(CHECK_STAGE)
 
-check_expect_miss = $(MAKE) --no-print-directory $(1) > $(CHECK_BAD)/$(2).log 2>&1; \
-  grep -E '^(FAIL|pass) ' $(CHECK_BAD)/$(2).log | cut -c1-150; \
-  if grep -q 'cannot be read' $(CHECK_BAD)/$(2).log; then echo "checks-bad: $(2) could not run"; exit 1; fi; \
-  if ! grep -q '^FAIL  $(3)' $(CHECK_BAD)/$(2).log || ! grep -q ': FAIL (' $(CHECK_BAD)/$(2).log; then \
+check_expect_miss = $(MAKE) --no-print-directory $(1) > $(CHECK_BAD_DIR)/$(2).log 2>&1; \
+  grep -E '^(FAIL|pass) ' $(CHECK_BAD_DIR)/$(2).log | cut -c1-150; \
+  if grep -q 'cannot be read' $(CHECK_BAD_DIR)/$(2).log; then echo "checks-bad: $(2) could not run"; exit 1; fi; \
+  if ! grep -q '^FAIL  $(3)' $(CHECK_BAD_DIR)/$(2).log || ! grep -q ': FAIL (' $(CHECK_BAD_DIR)/$(2).log; then \
     echo "checks-bad: $(2) did not miss $(3)"; exit 1; fi; \
   echo "checks-bad: $(2) missed $(3), as it must"
 
+# A measurement that cannot run must end non-zero and name its cause.
+check_expect_error = $(MAKE) --no-print-directory $(1) > $(CHECK_BAD_DIR)/$(2).log 2>&1; status=$$?; \
+  grep -E 'No such file|no SPEF|failed' $(CHECK_BAD_DIR)/$(2).log | head -3 | cut -c1-150; \
+  if [ $$status -eq 0 ]; then echo "checks-bad: $(2) passed without its parasitics"; exit 1; fi; \
+  if ! grep -q '$(3)' $(CHECK_BAD_DIR)/$(2).log; then echo "checks-bad: $(2) failed, but not on $(3)"; exit 1; fi; \
+  echo "checks-bad: $(2) failed without its parasitics, as it must"
+
 checks-bad: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
-	@mkdir -p $(CHECK_BAD)
+	@mkdir -p $(CHECK_BAD_DIR) $(CHECK_BAD_DIR)/nospef/$(CHECK_STAGE)
+	@cp $(CHECK_DEF) $(CHECK_BAD_DIR)/nospef/$(CHECK_STAGE)/fbc.def
 	@echo "=== skew with a 5 ps limit"
 	@$(call check_expect_miss,checks-skew CHECK_SKEW_LIMIT=5,skew,func ss clk_core skew)
 	@echo "=== insertion with a 100 ps ceiling"
 	@$(call check_expect_miss,checks-insertion CHECK_CORE_CEILING=100 CHECK_DIVIDED_CEILING=100,insertion,func ss clk_core insertion)
 	@echo "=== slew with a copy of the SDC that limits clock slew to 5 ps"
-	@cp $(CHECK_FUNC_SDC) $(CHECK_BAD)/fbc_func.sdc
-	@printf '\n# Clock-path slew limit of the bad run\nset_max_transition -clock_path 5 [all_clocks]\n' >> $(CHECK_BAD)/fbc_func.sdc
-	@$(call check_expect_miss,checks-slew CHECK_FUNC_SDC=$(CHECK_BAD)/fbc_func.sdc CHECK_SLEW_MEASURES=func_ss CHECK_OUT=$(CHECK_BAD)/slew,slew,func ss clk_core slew)
+	@cp $(CHECK_FUNC_SDC) $(CHECK_BAD_DIR)/fbc_func.sdc
+	@printf '\n# Clock-path slew limit of the bad run\nset_max_transition -clock_path 5 [all_clocks]\n' >> $(CHECK_BAD_DIR)/fbc_func.sdc
+	@$(call check_expect_miss,checks-slew CHECK_FUNC_SDC=$(CHECK_BAD_DIR)/fbc_func.sdc CHECK_SLEW_MEASURES=func_ss CHECK_OUT=$(CHECK_BAD_DIR)/slew,slew,func ss clk_core slew)
 	@echo "=== SLVT share of a copy of the DEF with every RVT cell turned SLVT"
-	@sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(_ASAP7_75t)_R /\1_SL /' $(CHECK_DEF) > $(CHECK_BAD)/slvt.def
-	@$(call check_expect_miss,checks-slvt CHECK_DEF=$(CHECK_BAD)/slvt.def CHECK_OUT=$(CHECK_BAD)/slvt,slvt,slvt share)
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(_ASAP7_75t)_R /\1_SL /' $(CHECK_DEF) > $(CHECK_BAD_DIR)/slvt.def
+	@$(call check_expect_miss,checks-slvt CHECK_DEF=$(CHECK_BAD_DIR)/slvt.def CHECK_OUT=$(CHECK_BAD_DIR)/slvt,slvt,slvt share)
 	@echo "=== outline of a copy of the DEF with a square die"
-	@awk '/^DIEAREA/ && !done { $$7 = $$8; done = 1 } { print }' $(CHECK_DEF) > $(CHECK_BAD)/outline.def
-	@$(call check_expect_miss,checks-outline CHECK_DEF=$(CHECK_BAD)/outline.def CHECK_OUT=$(CHECK_BAD)/outline,outline,final die aspect)
+	@awk '/^DIEAREA/ && !done { $$7 = $$8; done = 1 } { print }' $(CHECK_DEF) > $(CHECK_BAD_DIR)/outline.def
+	@$(call check_expect_miss,checks-outline CHECK_DEF=$(CHECK_BAD_DIR)/outline.def CHECK_OUT=$(CHECK_BAD_DIR)/outline,outline,final die aspect)
 	@echo "=== density with a 50% limit"
-	@$(call check_expect_miss,checks-density CHECK_DENSITY_LIMIT=50 CHECK_OUT=$(CHECK_BAD)/density,density,global placement density)
+	@$(call check_expect_miss,checks-density CHECK_DENSITY_LIMIT=50 CHECK_OUT=$(CHECK_BAD_DIR)/density,density,global placement density)
 	@echo "=== crossing skew with a 5 ps limit"
-	@$(call check_expect_miss,crossing-skew CHECK_SKEW_LIMIT=5 CROSSING_DIR=$(CHECK_BAD)/crossing,crossing,ss clk_core->clk_half crossing)
+	@$(call check_expect_miss,crossing-skew CHECK_SKEW_LIMIT=5 CROSSING_DIR=$(CHECK_BAD_DIR)/crossing,crossing,ss clk_core->clk_half crossing)
+	@echo "=== clock measurement of the routed DEF with its SPEF moved away"
+	@$(call check_expect_error,checks-skew CHECK_FLOW=$(CHECK_BAD_DIR)/nospef CHECK_OUT=$(CHECK_BAD_DIR)/nospef/out,nospef,fbc.spef)
+	@echo "=== clock measurement of the routed DEF with no SPEF given"
+	@$(call check_expect_error,checks-skew CHECK_SPEF= CHECK_OUT=$(CHECK_BAD_DIR)/nospef/given,nospef_given,is routed and no SPEF was given)
 	@echo "checks-bad: every check missed on its bad input"
 
 .DEFAULT_GOAL := $(CHECKS_OUTER_GOAL)
