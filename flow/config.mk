@@ -117,6 +117,10 @@ export TAP_DISTANCE        = 25
 # edges that overflowed the global route at 63% utilization.
 export PDN_STRAP_PITCH     = 10.8
 export PDN_M5_OFFSET       = 0.3
+# Stacked vias from the rails to the M5 straps inside the gather channel
+# stand on every PDN_CHANNEL_STACKS-th strap column (1 all, 0 none). Every
+# third column keeps the rails fed at 32.4 um at most.
+export PDN_CHANNEL_STACKS ?= 3
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -188,6 +192,10 @@ export CTS_DELAY_BUFS      = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75
 
 # Hold repair may add buffers up to this share of the cells, in percent
 export HOLD_BUFFER_PERCENT = 40
+# Delay cells that hold repair may use beside the buffers. In shift mode the
+# compositor inputs need about 56 ps of hold delay at FF, which took five to
+# nine BUFx2 or BUFx4 an input in the input strip (run route63f).
+export HOLD_DELAY_CELLS   ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -326,28 +326,33 @@ set scan_pins [lmap mux [concat $core_mux [dict values $divided_mux]] {$mux find
 set scan_port [$block findBTerm clk_scan]
 set scan_port_net [$scan_port getNet]
 
-# Placement left a chain of slew buffers from the port to the muxes. They
-# come out, with their nets, so that the port reaches the muxes only by the
-# buffers below.
-set open [list $scan_port_net]
+# Placement left a chain of slew buffers from the port to the muxes, or of
+# inverter pairs where its repair chose them. They come out, with their nets,
+# so that the port reaches the muxes only by the buffers below. Each mux
+# input saw clk_scan true through them, and sees it so after.
+set open [list $scan_port_net 0]
 set old_buffers {}
 while {[llength $open] > 0} {
-  set net [lindex $open 0]
-  set open [lrange $open 1 end]
+  lassign $open net inverted
+  set open [lrange $open 2 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     if {$iterm in $scan_pins} {
+      if {$inverted} {
+        error "cts: [[$iterm getInst] getName] sees clk_scan inverted"
+      }
       $iterm disconnect
       continue
     }
     set inst [$iterm getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
       error "cts: clk_scan also drives [$inst getName]"
     }
     lappend old_buffers $inst
-    lappend open [[$inst findITerm Y] getNet]
+    lappend open [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
   }
 }
 foreach inst $old_buffers {

@@ -167,7 +167,7 @@ if {$misses} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-  repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  repair_hold 0
 
   # Cells that the repair left alone stay where they are.
   set kept {}

@@ -17,3 +17,13 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 
 # Legalization may move a cell up to this far, in microns
 set detail_place_args [list -max_displacement {50 20}]
+
+# Hold repair with the delay cells of HOLD_DELAY_CELLS, which the platform's
+# list of cells not to use bars everywhere else. A delay cell gives about
+# twice the delay of a BUFx2 for 1.4 times its area.
+proc repair_hold {margin} {
+  set cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use $cells
+}
