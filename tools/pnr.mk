@@ -33,8 +33,8 @@ macros_INPUTS       = flow/setup.tcl $(PNR_STEPS) flow/pin_place.tcl $(FLOW_BUIL
 macros_VARS         = MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V NORTH_PIN_PITCH PDN_STRAP_PITCH PDN_M5_OFFSET
 
 grid_SCRIPT         = $(PDN_TCL)
-grid_INPUTS         = flow/setup.tcl $(PNR_STEPS) $(TAPCELL_TCL) $(FLOW_BUILD)/macros/fbc.odb
-grid_VARS           = TAP_CELL_NAME TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_STRAP_PITCH PDN_M5_OFFSET
+grid_INPUTS         = flow/setup.tcl $(PNR_STEPS) $(TAPCELL_TCL) $(FLOW_BUILD)/macros/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
+grid_VARS           = TAP_CELL_NAME TAP_DISTANCE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_STRAP_PITCH PDN_M5_OFFSET PDN_CHANNEL_STACKS
 
 scan_swap_SCRIPT    = flow/scan_swap.tcl
 scan_swap_INPUTS    = flow/setup.tcl $(PNR_STEPS) $(FLOW_BUILD)/grid/fbc.odb
@@ -69,11 +69,11 @@ cts_tree_VARS       = $(LIB_VARS) $(CTS_VARS)
 
 cts_SCRIPT          = flow/cts.tcl
 cts_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/cts_tree/fbc.odb
-cts_VARS            = $(LIB_VARS) CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+cts_VARS            = $(LIB_VARS) CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS \
                       HOLD_BUFFER_PERCENT
 
 ROUTE_VARS          = $(LIB_VARS) CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
-                      HOLD_BUFFER_PERCENT MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
+                      HOLD_BUFFER_PERCENT HOLD_DELAY_CELLS MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
                       GRT_LAYER_ADJUSTMENT GRT_OVERFLOW_LIMIT DRT_THREADS DRT_TIME_LIMIT FILL_CELLS RCX_RULES
 
 route_SCRIPT        = flow/route.tcl
@@ -242,6 +242,17 @@ check-floorplan-bad: $(FLOW_BUILD)/place/fbc.odb
 	  > $(CHECK_BAD)/check.log 2>&1; status=$$?; cat $(CHECK_BAD)/check.log; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan-bad: the check ended $$status on a turned macro, not 1"; exit 1; fi; \
 	  echo "check-floorplan-bad: the check failed on the turned macro, as it must"
+
+# Hold paths from the compositor inputs at FF, with the buffers behind each
+# input, for the stage INPUT_HOLD_STAGE
+.PHONY: input-hold
+INPUT_HOLD_STAGE ?= eco
+
+input-hold: $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/fbc.odb
+	INPUT_HOLD_STAGE=$(INPUT_HOLD_STAGE) INPUT_HOLD_CORNERS=fast INPUT_HOLD_REPORT=$(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.txt \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/input_hold.tcl > $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.log; exit 1; }
+	@sed -n '1,/^=== scene/p' $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.txt
 
 # Runs one script of one's own in the flow's settings, for a look at a stage
 .PHONY: pnr-script
