@@ -48,12 +48,54 @@ check-route-bad:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The own clock and layout checks of the final layout, then the sign-off
-# command on it. Give SIGNOFF_ARGS=--record to record the run.
-.PHONY: signoff
+# The whole build from the sources, the specification's own scripts that the
+# sign-off command does not cover, then the sign-off command on the final
+# layout. Own scripts and sign-off run even when an earlier one misses, and
+# the target fails if any did. Give SIGNOFF_ARGS=--record to record the run.
+.PHONY: signoff signoff-build own-checks flat-check flat-check-bad
 
 SIGNOFF_ARGS ?=
+OWN_DIR       = $(BUILD)/own
+OWN_CHECKS    = sim-scan sim-reset4 sim-divider checks flat-check
+
+signoff-build:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  echo "=== $$target"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target > $(OWN_DIR)/$$target.log 2>&1; status=$$?; \
+	  tail -n 12 $(OWN_DIR)/$$target.log; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$target"; verdict=FAIL; else verdict=PASS; fi; \
+	  echo "=== $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: all pass"
+
+# The final netlist must hold the top module alone, so the block is timed
+# flat and no cross-level timing applies.
+flat-check:
+	@modules=$$(grep -c '^module ' $(FINAL)/fbc.v) || true; \
+	if [ "$$modules" != 1 ]; then echo "flat-check FAIL: $(FINAL)/fbc.v holds $$modules modules"; exit 1; fi; \
+	echo "flat-check PASS: $(FINAL)/fbc.v holds one module ($$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(FINAL)/fbc.v)), the block is flat and no cross-level timing applies"
+
+# The same check on a copy of the netlist with a second module must fail.
+flat-check-bad:
+	@mkdir -p $(OWN_DIR)/bad/final
+	@{ cat $(FINAL)/fbc.v; printf 'module fbc_partition ();\nendmodule\n'; } > $(OWN_DIR)/bad/final/fbc.v
+	@$(MAKE) --no-print-directory flat-check FINAL=$(OWN_DIR)/bad/final > $(OWN_DIR)/bad/flat.log 2>&1; status=$$?; \
+	  cat $(OWN_DIR)/bad/flat.log; \
+	  if [ $$status -eq 0 ]; then echo "flat-check-bad: two modules passed"; exit 1; fi; \
+	  echo "flat-check-bad: the check failed on two modules, as it must"
 
 signoff:
-	$(MAKE) --no-print-directory checks
-	signoff run signoff/fbc.toml $(SIGNOFF_ARGS)
+	@$(MAKE) --no-print-directory signoff-build || { echo "signoff: the build failed"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: an own check or the sign-off run missed"; fi; \
+	exit $$status

@@ -36,9 +36,10 @@ signoff_step() {
 # Model and cases
 step model-check python3 model/check_model.py --quick
 
-# Lock, design and bench
+# Lock, design, bench, coverage and mutants
 step lock signoff lock
 signoff_step bench --only lock,design,bench --out build/signoff/landing-bench
+signoff_step coverage --only coverage --out build/signoff/landing-coverage
 signoff_step mutants --only mutants --out build/signoff/landing-mutants
 
 # Layout at full size
