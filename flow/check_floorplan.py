@@ -319,8 +319,9 @@ def check_routed_layers(settings, path):
 # Scan chains
 # -----------------------------------------------------------------------------
 
+# Placement repair can put inverter pairs on a chain as well as buffers.
 def is_buffer(master):
-    return re.match(r"(BUF|HB)", master) is not None
+    return re.match(r"(BUF|HB|INV)", master) is not None
 
 
 def check_scan(settings, cells, placed):
