@@ -116,11 +116,100 @@ clk_quarter insertion at SS  373.7 to 385.6 ps
 Worst crossing skew at SS    25.8 ps (registers)
 ============================ ===================================
 
-5 Open
+5 Via stacks in the gather channel
+=================================
+
+The overflow of route63f sat in the gcell columns of the M5 straps at
+x = 109.4 and 120.2 um, where the tile wires cross the gather channel. The
+M2-to-M5 via stacks under each strap pair take M3 and M4 tracks there. The
+power grid stage can therefore leave the stacks out inside the gather fence
+(``PDN_CHANNEL_STACKS``), and the runs below judged that at the route stage's
+global route. Each started from the floorplan with the flow of commit
+eb7674f or its uncommitted trial.
+
+========= ================================================= =========== ===================================
+Run       Change against route63f                           Overflow    Result
+========= ================================================= =========== ===================================
+route63h  no stacks in the channel                          13 (13)     moved into engine 0 and x = 86.6 um
+route63i  stacks on every third strap column                21 (23)     moved to x = 120.2 um in the engines
+route63j  every third column, and hold delay cells          14 (14)     kept, ECO and GDS
+route63k  all stacks, and hold delay cells                  35 (40)     stopped at global route
+========= ================================================= =========== ===================================
+
+With no stacks the channel's 47 rows are fed only from the stacks beyond its
+ends, 83 um apart. route63h overflowed on 13 edges, now in engine 0 next to
+the channel (x = 102 to 103 um) and in the column at x = 86.6 um beside the
+line buffer macros. With stacks on every third column (98.6, 131.0 and
+163.4 um) the rails are fed at 32.4 um at most, and route63i overflowed on
+23 edges, along the strap column at x = 120.2 um through engines 0, 1 and 3
+above and below the channel. The congestion follows the tile wires from the
+channel into the engines, so no choice of stacks inside the channel removes
+it. The overflow is one track on each edge in every run, and the detailed
+route was clean in each run that reached it.
+
+route63j keeps every third column and adds the hold delay cells of section
+6. Its global route overflowed on 14 edges and on 14 after repair (24 in
+route63f), in the strap column at x = 120.2 um and along the east end of
+the channel at x = 174 um. route63k, with every stack and the delay cells,
+gave 35 and 40. The spread between route63i, route63j and route63k is as
+large as the effect of the stacks, so the overflow is recorded with its
+best figure in the layout that was kept, and ``signoff/pending`` keeps its
+row.
+
+6 Hold repair on the compositor inputs
+======================================
+
+In route63f each of the 514 compositor inputs (``in_valid``, ``in_cfg`` and
+``in_data``) ran through 4 to 9 hold buffers behind its input buffer, 3,291
+in all (``make input-hold``). The
+worst input paths at FF, read from the ECO stage with extracted wires, show
+what makes up the requirement. The shift mode binds, because its port
+budget counts from the mean ``clk_scan`` arrival over every register, which
+the ``clk_core`` registers dominate, while the port registers belong to the
+``clk_half`` tree.
+
+============================================ ============ ============
+Part of the requirement (``in_data[0]``)     Shift, ps    Func, ps
+============================================ ============ ============
+Reference, mean arrival (early)              195.1        205.9
+Port register clock arrival (late)           257.1        239.6
+Skew and OCV between the two                 62.0         33.7
+Clock uncertainty                            8.0          8.0
+Library hold time                            6.7          6.7
+Required data delay from the reference       76.7         48.4
+Port wire and input buffer                   20.3         20.3
+Left to hold buffers                         56.4         28.1
+============================================ ============ ============
+
+Of the 62.0 ps, the 5% derates on a clock path of about 226 ps account for
+about 22 ps and true skew for about 40 ps. The minimum input delay of 0 is
+the specification's, so the fix is in the cells that hold repair inserts.
+The platform's list of cells not to use bars the delay cells (HB1xp67 to
+HB4xp67), so the repair strung BUFx2 and BUFx4 of 11 to 23 ps each. With the
+delay cells allowed in hold repair alone (``HOLD_DELAY_CELLS``), an HB4xp67
+gives about 36 ps, and each input takes two to four cells, three for most.
+
+========================================= ============ ============
+Figure                                    route63f     route63j
+========================================= ============ ============
+Hold cells behind the compositor inputs   3,291        1,524
+Cells in series behind an input           5 to 10      3 to 5
+Hold buffers of the tree stage's repair   13,699       7,723
+Input port fence density, final layout    99.5%        96.0%
+Input port cells outside the fence        487          150
+Cells after the ECO stage                 102,183      97,555
+Final utilization                         73.3%        72.0%
+Global route overflow                     15 (24)      14 (14)
+Setup at SS, hold at FF (flow report)     +40.5, +5.8  +40.0, +5.9
+========================================= ============ ============
+
+The count of the tree stage's hold buffers also moves with the placement:
+route63h and route63i, without the delay cells, took 9,605 and 11,946. The
+count on the compositor inputs is set by the requirement above and does not
+vary in that way.
+
+7 Open
 ======
 
-The global route is not free of overflow (``signoff/pending``). In the
-final layout 3,063 hold buffers of the compositor inputs stand in the input
-strip, and 485 of the 2,051 input port cells lie outside it, in the line
-buffer channels and the middle gap. The SRAM timing rests on typical-only
-views.
+The global route is not free of overflow (``signoff/pending``). The SRAM
+timing rests on typical-only views.
