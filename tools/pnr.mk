@@ -263,19 +263,34 @@ pnr-script:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF and both modes' SDC of
-# the final stage. Each Liberty view is written in a session of its own.
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# at each corner, all of the final stage. Each Liberty view and each SDC is
+# written in a session of its own.
 VIEW_DIR     = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
+VIEW_MODES   = func shift
 VIEW_SDC     = $(VIEW_DIR)/model.sdc
 
-.PHONY: views
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+view_libs   = $($(shell echo $(call view_corner,$(1)) | tr a-z A-Z)_LIB_FILES)
+view_source = $(if $(filter func,$(call view_mode,$(1))),$(SDC_FILE),$(SHIFT_SDC_FILE))
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fbc_$(corner).lib) $(VIEW_DIR)/fbc.lef
+VIEW_HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fbc_$(mode)_$(corner).sdc))
+
+.PHONY: views views-sdc-compare views-sdc-compare-bad
+
+# Copies of the committed SDC left by earlier runs are removed, because
+# they do not read without the sign-off helper.
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/fbc_$(corner).lib) $(VIEW_DIR)/fbc.lef $(VIEW_HANDOFF_SDC)
 	@cp $(FINAL)/fbc.gds $(FINAL)/fbc.def $(FINAL)/fbc.spef $(VIEW_DIR)/
-	@cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEW_DIR)/
+	@rm -f $(VIEW_DIR)/$(notdir $(SDC_FILE)) $(VIEW_DIR)/$(notdir $(SHIFT_SDC_FILE))
 	@echo "views: from $$(cat $(FINAL)/stage.txt)"
 	@ls -l $(VIEW_DIR)
+
+# A clean checkout has no final stage yet.
+$(FINAL)/stage.txt:
+	$(MAKE) --no-print-directory final
 
 $(VIEW_SDC): $(SDC_FILE) $(FINAL)/stage.txt
 	@mkdir -p $(@D)
@@ -290,3 +305,81 @@ $(VIEW_DIR)/fbc_%.lib: $(FINAL)/stage.txt $(VIEW_SDC) flow/views.tcl
 
 $(VIEW_DIR)/fbc.lef: $(VIEW_DIR)/fbc_slow.lib
 	@test -s $@ || { echo "views: no $@"; exit 1; }
+
+# The committed SDC takes its port budgets from the sign-off helper, which
+# picks a reference register near the mean clock arrival as it is read. The
+# hand-off SDC is that reading written out. It is made by OpenROAD, as the
+# sign-off timing is: laypnr runs the helper's other branch, which picks
+# other registers, and its SDC missed the committed port slacks by up to
+# 0.8 ps (functional mode, slow corner).
+$(VIEW_DIR)/fbc_%.sdc: $(FINAL)/stage.txt flow/handoff_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) VIEW_SDC_IN=$(call view_source,$*) \
+	  VIEW_SDC_OUT=$@ VIEW_LIB_FILES="$(call view_libs,$*)" \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/handoff_sdc.tcl > $(VIEW_DIR)/handoff_$*.log 2>&1 || \
+	  { tail -20 $(VIEW_DIR)/handoff_$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "views: no $@"; exit 1; }
+
+# Both SDCs of a mode and corner are timed on the routed block, each in a
+# session of its own. The worst slack of every path group and through every
+# port must agree within VIEW_COMPARE_TOLERANCE (ps).
+VIEW_COMPARE_DIR       = $(dir $(VIEW_DIR))views_compare
+VIEW_COMPARE_CORNERS   = $(VIEW_CORNERS)
+VIEW_COMPARE_TOLERANCE = 0.1
+VIEW_FUNC_CLOCKS       = clk_core clk_half clk_quarter
+VIEW_SHIFT_CLOCKS      = clk_scan
+
+view_clocks = $(if $(filter func,$(call view_mode,$(1))),$(VIEW_FUNC_CLOCKS),$(VIEW_SHIFT_CLOCKS))
+
+VIEW_COMPARISONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_COMPARE_CORNERS),\
+                     $(VIEW_COMPARE_DIR)/$(mode)_$(corner)/handoff/compare.txt))
+
+.PRECIOUS: $(VIEW_DIR)/fbc_%.sdc $(VIEW_COMPARE_DIR)/%/committed/slack.tsv
+
+# Arguments: mode and corner (func_slow), SDC, output folder, reference folder
+view_compare = mkdir -p $(3) && COMPARE_MODE=$(call view_mode,$(1)) COMPARE_CORNER=$(call view_corner,$(1)) \
+  COMPARE_SDC=$(2) COMPARE_OUT=$(3) COMPARE_REFERENCE=$(4) COMPARE_CLOCKS="$(call view_clocks,$(1))" \
+  COMPARE_LIB_FILES="$(call view_libs,$(1))" COMPARE_DEF=$(FINAL)/fbc.def COMPARE_SPEF=$(FINAL)/fbc.spef \
+  COMPARE_TOLERANCE_PS=$(VIEW_COMPARE_TOLERANCE) \
+  $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/compare_sdc.tcl > $(3)/compare.log 2>&1
+
+$(VIEW_COMPARE_DIR)/%/committed/slack.tsv: $(FINAL)/stage.txt flow/compare_sdc.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+	@echo "views-sdc-compare: $(call view_source,$*) at $(call view_corner,$*)"
+	@$(call view_compare,$*,$(call view_source,$*),$(@D),) || \
+	  { tail -20 $(@D)/compare.log; echo "views-sdc-compare: $* not timed, see $(@D)/compare.log"; rm -f $@; exit 1; }
+	@test -s $@ || { echo "views-sdc-compare: no $@"; exit 1; }
+
+# A session ends 0 with a pass and 1 with a difference, both written to
+# compare.txt. Any other end means that the comparison could not run.
+$(VIEW_COMPARE_DIR)/%/handoff/compare.txt: $(VIEW_COMPARE_DIR)/%/committed/slack.tsv $(VIEW_DIR)/fbc_%.sdc
+	@echo "views-sdc-compare: $(VIEW_DIR)/fbc_$*.sdc"
+	@$(call view_compare,$*,$(VIEW_DIR)/fbc_$*.sdc,$(@D),$(VIEW_COMPARE_DIR)/$*/committed); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^compare_sdc: pass' $@ 2>/dev/null; then exit 0; fi; \
+	  if [ $$status -eq 1 ] && grep -q '^compare_sdc: FAIL' $@ 2>/dev/null; then exit 0; fi; \
+	  tail -20 $(@D)/compare.log; echo "views-sdc-compare: $* not compared, see $(@D)/compare.log"; rm -f $@; exit 1
+
+views-sdc-compare: $(VIEW_COMPARISONS)
+	@{ head -1 $(firstword $(VIEW_COMPARISONS)); \
+	   for file in $(VIEW_COMPARISONS); do sed -n '2,/^$$/p' $$file | sed '/^$$/d'; done; echo; \
+	   grep -h -A21 '^ports ' $(VIEW_COMPARISONS) | grep -v '^--$$'; } | tee $(VIEW_COMPARE_DIR)/compare.txt
+	@failed=$$(grep -L '^compare_sdc: pass' $(VIEW_COMPARISONS)); \
+	  if [ -n "$$failed" ]; then echo "views-sdc-compare: FAIL in" $$failed; exit 1; fi; \
+	  echo "views-sdc-compare: every hand-off SDC times as its committed SDC"
+
+# The comparison must fail on a copy of the functional SDC at the slow
+# corner whose in_cfg input delay is 50 ps later.
+VIEW_BAD = $(VIEW_COMPARE_DIR)/bad
+
+views-sdc-compare-bad: $(VIEW_COMPARE_DIR)/func_slow/committed/slack.tsv $(VIEW_DIR)/fbc_func_slow.sdc
+	@mkdir -p $(VIEW_BAD)
+	sed -E 's/^set_input_delay 800\.0000 (.* -max .*\[get_ports \{in_cfg\}\])$$/set_input_delay 850.0000 \1/' \
+	  $(VIEW_DIR)/fbc_func_slow.sdc > $(VIEW_BAD)/fbc_func_slow.sdc
+	@if cmp -s $(VIEW_DIR)/fbc_func_slow.sdc $(VIEW_BAD)/fbc_func_slow.sdc; then \
+	  echo "views-sdc-compare-bad: no delay was changed"; exit 1; fi
+	@$(call view_compare,func_slow,$(VIEW_BAD)/fbc_func_slow.sdc,$(VIEW_BAD),$(VIEW_COMPARE_DIR)/func_slow/committed); \
+	  status=$$?; cat $(VIEW_BAD)/compare.txt 2>/dev/null; \
+	  if [ $$status -ne 1 ] || ! grep -q '^compare_sdc: FAIL' $(VIEW_BAD)/compare.txt 2>/dev/null; then \
+	    tail -20 $(VIEW_BAD)/compare.log; echo "views-sdc-compare-bad: the comparison ended $$status without a difference"; exit 1; fi; \
+	  if ! grep -q '^  in_cfg ' $(VIEW_BAD)/compare.txt; then \
+	    echo "views-sdc-compare-bad: in_cfg is not among the differences"; exit 1; fi; \
+	  echo "views-sdc-compare-bad: the comparison failed on the later in_cfg delay, as it must"
