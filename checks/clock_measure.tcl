@@ -258,6 +258,7 @@ proc clock_pin_of {pin clock_name} {
 }
 
 set path_limit $::env(CHECK_PATHS_PER_ENDPOINT)
+set fanin_allowed [expr {[info exists ::env(CHECK_CROSSING_FANIN)] && $::env(CHECK_CROSSING_FANIN)}]
 set crossing_count 0
 set crossings [open [file join $out_dir crossings.tsv] w]
 puts $crossings [join {launch_clock launch_pin capture_clock capture_pin capture_kind \
@@ -276,6 +277,7 @@ foreach pair $::env(CHECK_CROSSINGS) {
 
     set pairs [dict create]
     set most 0
+    set fanin_ends 0
     dict for {finish_name finish} $endpoints {
       set capture [clock_pin_of $finish $to]
       if {$capture eq ""} {
@@ -283,8 +285,24 @@ foreach pair $::env(CHECK_CROSSINGS) {
       }
       set paths [path_pins -from [get_clocks $from] -to $finish -path_delay max \
         -group_path_count $path_limit -endpoint_path_count $path_limit -unique_paths_to_endpoint]
+
+      # An endpoint with more paths than the limit takes its launch registers
+      # from its fan-in through enabled arcs instead, which can add pairs that
+      # no path times, never lose one.
       if {[llength $paths] >= $path_limit} {
-        error "clock_measure: $finish_name has $path_limit or more paths from $from, raise CHECK_PATHS_PER_ENDPOINT"
+        if {!$fanin_allowed} {
+          error "clock_measure: $finish_name has $path_limit or more paths from $from, raise CHECK_PATHS_PER_ENDPOINT"
+        }
+        incr fanin_ends
+        set launches [get_pins -quiet -of_objects \
+          [get_fanin -to $finish -startpoints_only -flat -only_cells -trace_arcs enabled] \
+          -filter "is_register_clock == 1"]
+        foreach launch $launches {
+          if {$from in [lmap clock [get_property $launch clocks] {get_name $clock}]} {
+            dict set pairs "[get_full_name $launch] [get_full_name $capture]" [list $launch $capture]
+          }
+        }
+        continue
       }
       set most [expr {max($most, [llength $paths])}]
       foreach item $paths {
@@ -313,8 +331,8 @@ foreach pair $::env(CHECK_CROSSINGS) {
         $launch_time $capture_time [format %.2f [expr {$capture_time - $launch_time}]]] \t]
     }
     incr crossing_count [dict size $pairs]
-    puts [format "crossings %-12s -> %-12s %6d endpoints %7d pairs, at most %d paths to one endpoint" \
-      $from $to [dict size $endpoints] [dict size $pairs] $most]
+    puts [format "crossings %-12s -> %-12s %6d endpoints %7d pairs, at most %d paths to one endpoint, %d from fan-in" \
+      $from $to [dict size $endpoints] [dict size $pairs] $most $fanin_ends]
   }
 }
 close $crossings
