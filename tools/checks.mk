@@ -41,6 +41,7 @@ CHECK_CLOCK_RC_LAYERS ?= $(CTS_CLOCK_RC_LAYERS)
 CHECK_DIVIDERS      ?= u_clocks/u_divider_*
 CHECK_CROSSINGS     ?= clk_core:clk_half clk_core:clk_quarter
 CHECK_PATHS_PER_ENDPOINT ?= 10000
+CHECK_CROSSING_FANIN ?= 0
 
 # Limits of the specification, and the design windows reported beside them
 CHECK_SKEW_LIMIT     ?= 60
@@ -86,7 +87,7 @@ $(CHECK_OUT)/%/inputs.txt: checks-force
 	@mkdir -p $(@D)
 	@{ printf '%s\n' 'def=$(CHECK_DEF)' 'spef=$(CHECK_SPEF)' 'sdc=$(call check_sdc,$*)' \
 	     'rc=$(CHECK_CLOCK_RC_LAYERS)' 'dividers=$(CHECK_DIVIDERS)' 'crossings=$(call check_pairs,$*)' \
-	     'paths=$(CHECK_PATHS_PER_ENDPOINT)' 'libs=$(call check_libs,$*)'; \
+	     'paths=$(CHECK_PATHS_PER_ENDPOINT)' 'fanin=$(CHECK_CROSSING_FANIN)' 'libs=$(call check_libs,$*)'; \
 	   sha256sum $(CHECK_DEF) $(CHECK_SPEF) $(call check_sdc,$*) $(CHECK_SCRIPTS); } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -96,7 +97,7 @@ $(CHECK_OUT)/%/measure.done: $(CHECK_OUT)/%/inputs.txt
 	  CHECK_MODE=$(call check_mode,$*) CHECK_CORNER=$(call check_corner,$*) CHECK_OUT=$(@D) \
 	  CHECK_ROOT_PORT=$(call check_root,$*) CHECK_CROSSINGS="$(call check_pairs,$*)" \
 	  CHECK_CLOCK_RC_LAYERS="$(CHECK_CLOCK_RC_LAYERS)" CHECK_DIVIDERS="$(CHECK_DIVIDERS)" \
-	  CHECK_PATHS_PER_ENDPOINT=$(CHECK_PATHS_PER_ENDPOINT) $(CHECK_LAYOUT_ENV) \
+	  CHECK_PATHS_PER_ENDPOINT=$(CHECK_PATHS_PER_ENDPOINT) CHECK_CROSSING_FANIN=$(CHECK_CROSSING_FANIN) $(CHECK_LAYOUT_ENV) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" SET_RC_TCL=$(SET_RC_TCL) \
 	  $(CHECK_OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit checks/clock_measure.tcl \
 	  > $(@D)/measure.log 2>&1; status=$$?; \
@@ -132,6 +133,16 @@ checks-slew: $(foreach m,$(CHECK_SLEW_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 crossing-skew: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 	$(CHECK_CLOCK_PY) crossing --def $(CHECK_DEF) --measure $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)) \
 	  --crossings $(CHECK_CROSSINGS) --limit $(CHECK_SKEW_LIMIT) --out-dir $(CROSSING_DIR)
+
+# Data between the two divided clocks, which the specification's limit does
+# not cover, reported beside it. Endpoints with more paths than the limit
+# take their launch registers from their fan-in.
+.PHONY: crossing-skew-divided
+DIVIDED_DIR = $(CHECK_DIR)/divided
+
+crossing-skew-divided:
+	$(MAKE) --no-print-directory crossing-skew CHECK_CROSSINGS="clk_half:clk_quarter" CHECK_CROSSING_FANIN=1 \
+	  CHECK_OUT=$(DIVIDED_DIR) CROSSING_DIR=$(DIVIDED_DIR)
 
 # Layout dumps are quick, so they are made afresh for every check.
 check_dump = mkdir -p $(CHECK_OUT) && CHECK_DEF=$(1) CHECK_DUMP=$(2) $(CHECK_LAYOUT_ENV) \
