@@ -159,3 +159,71 @@ is answered in the design.
      - trial clock tree (``runs/cts_trial.rst``), the flow's window report
        and the crossing-skew report at SS and FF of run route63f (worst
        35.2 ps, ``runs/excerpts/crossing_skew.txt``)
+
+3 Cases from closure and hand-off
+=================================
+
+The closure of the routed block and the preparation of its hand-off gave the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - On a clean checkout ``make signoff`` started by reading the final
+       DEF, which nothing had built, so the own checks and the sign-off
+       command had no layout to judge.
+     - ``make signoff`` runs synthesis, every layout stage through the ECO
+       stage and GDS, and the hand-off views, then the own scripts (scan
+       shift, four-state reset, divider and latency, clock and layout
+       checks with the crossing-skew report, flat netlist) and the sign-off
+       command. Each runs after a miss, and the target fails if any missed.
+     - run full4, ``make signoff`` from a fresh clone of commit bcffbc5
+       (``runs/signoff_full4.rst``)
+   * - C2
+     - Without a SPEF beside the DEF the clock measurement estimated the
+       wires from placement, also for a routed stage, and said so only in
+       its report.
+     - A routed stage must have its SPEF, and a measurement of a routed DEF
+       without one fails. Every report names the parasitics that it read.
+     - ``make checks-bad`` (the SPEF moved away, and none given)
+   * - C3
+     - The global route overflowed in the M5 strap columns where the tile
+       wires cross the gather channel, because the M2-to-M5 via stacks take
+       M3 and M4 tracks there.
+     - Inside the channel only every third strap column keeps its stacks.
+       The overflow moved into the engines beside the channel and stays
+       listed in ``signoff/pending`` at 14 edges (24 before). The static
+       drop is 1.26% against 3%.
+     - runs route63h to route63k (``runs/route63.rst``, section 5), and the
+       static drop of run full4
+   * - C4
+     - Hold repair strung four to nine buffers behind each compositor input,
+       filled the input strip to 99.5% and pushed 487 input port cells into
+       the line buffer channels.
+     - Hold repair may use the kit's delay cells. Each input takes two to
+       four, 1,524 in all in place of 3,291, and the strip ends at 96.0%.
+     - ``make input-hold`` on runs route63f and route63j
+       (``runs/route63.rst``, section 6), and the hold slack of run full4
+   * - C5
+     - The two results that the statement of work asks for beside closure,
+       the crossing-skew report and the divider and latency simulation,
+       had no record from the layout and commit that are handed over.
+     - Both are own scripts of ``make signoff`` and ran in the release run.
+       The crossing-skew report also lists the data between ``clk_half``
+       and ``clk_quarter``, which the limit does not cover.
+     - run full4 (``runs/excerpts/crossing_skew.txt``,
+       ``runs/divider.rst``) and ``make sim-divider-bad``
+   * - C6
+     - The hand-off SDCs sourced the sign-off command's helper for their
+       port budgets, which a chip team does not have.
+     - ``make views`` writes an SDC of each mode at each corner from the
+       routed block, with each port budget's reference register pin
+       written out.
+     - ``make views-sdc-compare`` on the views of run full4 (every path
+       group and port slack within 0.1 ps) and ``make views-sdc-compare-bad``

@@ -494,9 +494,12 @@ clocks on M4 to M7.
 The power grid has M1 and M2 rails, M5 and M6 straps at a 10.8 um pitch, and
 M7 straps at a 21.6 um pitch that carry the block's supply pins. M5 straps
 cross every macro to reach its M4 supply pins. The static drop was 0.39%
-with straps at 5.4 um and is 1.43% at 10.8 um, against the 3% limit, and the
+with straps at 5.4 um and 1.43% at 10.8 um, against the 3% limit, and the
 wider pitch frees the M3, M4 and M6 tracks that the strap vias took where the
-tile wires cross.
+tile wires cross. Inside the gather channel only every third strap column
+carries the stacked vias from the rails, which feeds the channel's rails at
+32.4 um at most and leaves the tile wires more M3 and M4 tracks. The static
+drop of the release layout is 1.26% (run full4).
 
 12 Timing budget
 ================

@@ -27,6 +27,10 @@ route63d 2626a78    route              +19.0    0        +5.2     46 (52)       
 route63e 2626a78    clock tree                                                     stopped, trees late
 route63f 63265de    ECO, GDS           +40.5    0        +5.8     15 (24)    0     73.3%, 102,183 cells
 route63g 63265de    route                                         18 (20)          taken back
+route63h eb7674f    route              +35.0    0        -113.7   13 (13)    0     taken back
+route63i eb7674f    route              +12.8    0        +3.8     21 (23)    0     taken back
+route63j eb7674f    ECO, GDS           +40.0    0        +5.9     14 (14)    0     72.0%, 97,555 cells
+route63k eb7674f    global route                                  35 (40)          stopped
 ======== ========== ================== ======== ======== ======== ========== ===== ========================
 
 The sign-off command's function checks were run on commit 55139e0 as run
@@ -40,9 +44,10 @@ WNS and hold are the clk_core figures, which bind. Overflow is the global
 placement's final overflow (gp) for the placement runs, and for the routed
 runs the gcell edges over capacity at the first global route, with the count
 after repair in parentheses. Cell counts leave out taps, fill and macros.
-route63b to route63g carry uncommitted trials of the changes that the
+route63b to route63k carry uncommitted trials of the changes that the
 following commit made, and their record is ``route63.rst``. route63d and
-route63e give the clock tree stage's timing.
+route63e give the clock tree stage's timing, and route63h and route63i the
+route stage's, before the ECO stage's hold repair.
 
 The sign-off command's function checks were run again on commit 081362b as
 run mut-sel: lines 100% (605 of 605), branches 98.7% (310 of 314), mutants
@@ -69,6 +74,7 @@ Run      Commit     Layout       Verdict
 full1    fc886c6    route60      28 passed, ``record`` failed (no row yet)
 full2    63265de    route63f     28 passed, ``record`` failed (stale pending row); figures recorded
 full3    bbb3324    route63f     SIGNOFF PASS, 29 passed
+full4    bcffbc5    route63j     SIGNOFF PASS, 27 passed, from a clean checkout; release 1.0
 ======== ========== ============ ===========================================
 
 The records are:
@@ -79,3 +85,5 @@ The records are:
 * ``signoff_full1.rst``, the first routed layout and whole sign-off run
 * ``route63.rst``, routing from the 63% start and the last RTL change
 * ``signoff_full2.rst``, the whole sign-off runs on the 63% layout
+* ``signoff_full4.rst``, ``make signoff`` from a clean checkout, release 1.0
+* ``divider.rst``, the divider phase and band latency simulation of run full4

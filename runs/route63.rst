@@ -117,7 +117,7 @@ Worst crossing skew at SS    25.8 ps (registers)
 ============================ ===================================
 
 5 Via stacks in the gather channel
-=================================
+==================================
 
 The overflow of route63f sat in the gcell columns of the M5 straps at
 x = 109.4 and 120.2 um, where the tile wires cross the gather channel. The
