@@ -56,7 +56,10 @@ The hand-off views of the run were then timed against the project's SDCs.
 path group, and through each of the 1,068 ports, within 0.1 ps for both
 modes at SS, TT and FF, and ``make views-sdc-compare-bad`` failed on an
 ``in_cfg`` input delay moved by 50 ps, as it must
-(``excerpts/views_sdc_compare.txt``).
+(``excerpts/views_sdc_compare.txt``). ``make checks-bad`` on the same
+layout saw every own clock and layout check miss on its bad input, the
+measurement with the SPEF moved away and with none given among them
+(``excerpts/checks_bad_full4.txt``).
 
 3 Results against full3
 =======================
