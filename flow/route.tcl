@@ -50,7 +50,7 @@ repair_design
 if {[lindex [worst_slacks] 0] < 0} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement {*}$detail_place_args
 connect_supplies
 check_placement -verbose
