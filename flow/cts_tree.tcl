@@ -378,40 +378,109 @@ set scan_root_net [new_clock_net clk_scan_root_net]
 lappend trunk_nets $port_net
 puts "cts: [llength $old_buffers] slew buffers taken off clk_scan"
 
-create_clock -name scan_probe -period 10000 [get_ports clk_scan]
+# -----------------------------------------------------------------------------
+# clk_scan branches to the divided muxes
+# -----------------------------------------------------------------------------
+
+# Each divided mux takes clk_scan from a strong repeater beside the core
+# clock mux that drives the whole way, as the divider tap does in the
+# functional mode, with delay cells ahead of it. The delay is chosen on the
+# shift mode itself, from the mean register arrival of each divided tree
+# against that of clk_core at SS and at FF, bringing the worse of the two
+# nearest zero. Matching the mux inputs alone in the functional mode left
+# clk_half 55 ps late at SS and 43 ps at FF (run route63j), because the
+# last delay buffer drove the whole branch and the mux input's slow edge
+# was not counted.
+add_shift_mode
 collect_domains
-set core_mean [lindex [clock_latency clk_core] 1]
-dict for {clock mux} $divided_mux {
-  set functional [expr {[pin_arrival [$mux findITerm A1]] - [pin_arrival [$core_mux findITerm A1]] \
-    - ([lindex [clock_latency $clock] 1] - $core_mean)}]
-  lassign [box_centre $mux] dx dy
-  set b1 [$mux findITerm B1]
-  lassign [repeater_chain $scan_root_net $mux_x $mux_y $dx $dy $tap_master ${clock}_scan] net nets
-  $b1 connect $net
-  lappend trunk_nets {*}$nets
+
+# Scan inputs of a sample of each tree's registers
+proc scan_sample {clock count} {
+  set pins {}
+  foreach iterm [dict get $::domain_pins [domain_root $clock]] {
+    set si [[$iterm getInst] findITerm SI]
+    if {$si ne "NULL"} {
+      lappend pins $si
+    }
+  }
+  set step [expr {max(1, [llength $pins] / $count)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [timer_pin [lindex $pins $index]]
+  }
+  return $sample
+}
+
+proc shift_mean {pins scene} {
+  set sum 0.0
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -to $pins -scenes $scene \
+                      -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1] {
+    set sum [expr {$sum + [$path_end target_clk_delay] * 1e12}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no shift hold paths in $scene"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Mean arrival of a tree less that of clk_core, at SS and FF
+proc shift_offsets {clock} {
   estimate_parasitics -placement
-  set scan [expr {[pin_arrival $b1] - [pin_arrival [$core_mux findITerm B1]]}]
-  set delay_master [$db findMaster [lindex $::env(CTS_DELAY_BUFS) 0]]
+  set offsets {}
+  foreach scene {shift_slow shift_fast} {
+    lappend offsets [expr {[shift_mean $::scan_sample_pins($clock) $scene] - [shift_mean $::scan_sample_pins(clk_core) $scene]}]
+  }
+  return $offsets
+}
+
+proc offset_score {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+foreach clock {clk_core clk_half clk_quarter} {
+  set ::scan_sample_pins($clock) [scan_sample $clock 400]
+}
+
+dict for {clock mux} $divided_mux {
+  lassign [box_centre $mux] dx dy
+  lassign [repeater_chain $scan_root_net $mux_x $mux_y $dx $dy $tap_master ${clock}_scan] net nets
+  [$mux findITerm B1] connect $net
+  lappend trunk_nets {*}$nets
+  set repeater_input [[$block findInst ${clock}_scan_0] findITerm A]
+  set offsets [shift_offsets $clock]
+  set score [offset_score $offsets]
   set added 0
-  while {$scan < $functional && $added < 12} {
-    set driver [[net_driver $net] getInst]
-    lassign [box_centre $driver] x y
-    set buffer [buffer_loads $net $delay_master ${clock}_scan_delay_$added $x $y {}]
-    estimate_parasitics -placement
-    set trial [expr {[pin_arrival $b1] - [pin_arrival [$core_mux findITerm B1]]}]
-    if {abs($trial - $functional) >= abs($scan - $functional)} {
+  while {$added < 12} {
+    set feed [$repeater_input getNet]
+    set keep [lsearch -all -inline -not -exact [lsearch -all -inline [$feed getITerms] *] $repeater_input]
+    set buffer [buffer_loads $feed [$db findMaster [lindex $::env(CTS_SCAN_DELAY_CELLS) 0]] \
+      ${clock}_scan_delay_$added $mux_x $mux_y $keep]
+    set best ""
+    foreach name $::env(CTS_SCAN_DELAY_CELLS) {
+      $buffer swapMaster [$db findMaster $name]
+      set trial [shift_offsets $clock]
+      if {$best eq "" || [offset_score $trial] < $best_score} {
+        set best $name
+        set best_score [offset_score $trial]
+        set best_offsets $trial
+      }
+    }
+    if {$best_score >= $score} {
       remove_buffer $buffer
-      estimate_parasitics -placement
       break
     }
-    set net [[$buffer findITerm Y] getNet]
-    set scan $trial
+    $buffer swapMaster [$db findMaster $best]
+    set score $best_score
+    set offsets $best_offsets
     incr added
   }
-  puts [format "cts: clk_scan reaches the %s mux %.1f ps after the core mux (%.1f ps wanted) with %d delay buffers" \
-    $clock $scan $functional $added]
+  estimate_parasitics -placement
+  puts [format "cts: %d delay cells on the clk_scan branch to %s, its registers %+.1f ps from clk_core at SS, %+.1f at FF" \
+    $added $clock {*}$offsets]
 }
-delete_clock [get_clocks scan_probe]
+detailed_placement {*}$detail_place_args
 detailed_placement {*}$detail_place_args
 
 # Taps, delay chains, the clk_scan branches and the tree's ruled upper levels
