@@ -8,6 +8,7 @@ source flow/units.tcl
 source flow/placement.tcl
 source flow/clock_budget.tcl
 source flow/clock_cells.tcl
+source flow/scan_order.tcl
 
 load_modes place
 set db    [ord::get_db]
@@ -481,6 +482,17 @@ dict for {clock mux} $divided_mux {
     $added $clock {*}$offsets]
 }
 detailed_placement {*}$detail_place_args
+detailed_placement {*}$detail_place_args
+
+# -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+
+# The chains were stitched by location before the trees stood, so most hops
+# joined two leaves, and the skew between them took a hold cell on the
+# scan input (2,600 in run route63j). Each chain keeps its ports and its
+# flops, and now runs through one leaf's flops before the next.
+reorder_scan_chains $::env(SCAN_CHAINS)
 detailed_placement {*}$detail_place_args
 
 # Taps, delay chains, the clk_scan branches and the tree's ruled upper levels
