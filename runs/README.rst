@@ -60,8 +60,35 @@ the 70-cycle pair latency and the locked dividers), so ``pair_valid`` never
 changes on the edge before the choose step, and the selects that the mutant
 loads on the other steps are never sampled, because the group register
 loads only on the group step. A probe over 210 seeded bench runs counted
-343,092 group steps with no difference in the selects. Neither survivor can
-be caught by a test at the ports.
+343,092 group steps with no difference in the selects.
+
+The other survivor inverts the compare ``bus_index == 2'd3`` of the band-last
+tag, so that ``band_last_late`` loads on the row captures of rows 0 to 2
+instead of row 3. With ``scan_en`` low, ``cfg_band_last`` loads only on a
+pair start. The distributor gives an engine its rows 1 to 3 at 16, 32 and 48
+core edges after row 0, the next row 0 comes 64 or more edges later, and the
+pair transfer falls 69 edges after row 0. At a transfer the mutant's last
+load is therefore row 2 of the same pair, or the next pair's row 0, which
+samples ``cfg_band_last`` before the same edge replaces it. Both registers
+are equal on every transfer edge, and ``pair_band_last`` loads only there.
+They differ only between rows 1 and 3 of a pair whose tag changes, where
+nothing reads ``band_last_late``.
+
+The probe ``make probe-band-last`` (``tests/probes/band_last``) shadows the
+mutant's registers in all seven engines. Over 125 runs (the 11 bench runs,
+97 seeded bench runs of eight tests and 17 runs of the system testbench with
+random pace and ready) it counted 152,312 transfers and 402,455 engine
+cycles in which ``band_last_late`` differed, with no difference at a
+transfer, in ``pair_band_last`` or at the packer's select. With the shadow
+switched to the whole load condition inverted, the probe failed on 5,733
+differing loads. ``make probe-band-last-ports`` found the port traces of a
+mutated copy equal to the RTL's in all 125 runs, while the whole condition
+inverted changed them. The row-3 compare is logic without function in the
+functional mode, since any row capture would do. Only a ``scan_en`` pulse
+during functional operation makes it visible at the ports
+(``make probe-band-last-scan-en``), and the specification does not allow
+that, because capture is not a signed-off mode. The RTL is not changed in
+release 1.1. Neither survivor can be caught by a test at the ports.
 
 The RTL was frozen at commit 081362b, the last change that a run called for
 (``route63.rst``). No later commit touches ``rtl/``.
