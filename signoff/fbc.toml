@@ -121,3 +121,31 @@ reason = "held at 0 in func and at 1 in shift by case analysis; capture mode is 
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 goals
+# ------------------------------------------------------------------------------
+
+# Hold repair in release 1.0 (run full4) padded ends that met hold and
+# balanced the clk_scan branches on the functional mode. Removing the causes
+# must cost no power, and must keep the slack of release 1.0 within a few ps.
+# The hold cell count is the hold account's own figure (make hold-account).
+[[goal]]
+figure = "power_mw"
+max = 75.9
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.004
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.004
