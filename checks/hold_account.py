@@ -141,7 +141,7 @@ def read_sample(path):
 
 def stage_names(path):
     with open(path, errors="replace") as file:
-        return set(re.findall(r"\b(hold[0-9]+)\b", file.read()))
+        return set(re.findall(r"\b((?:sram_)?hold_?[0-9]+)\b", file.read()))
 
 
 def tree_lines(path):
@@ -173,6 +173,7 @@ def main():
     parser.add_argument("--stages", nargs="*", default=[], help="NAME=FILE, earliest first")
     parser.add_argument("--max", type=int, help="most hold cells allowed")
     parser.add_argument("--trees", help="tree arrival report of the same stage")
+    parser.add_argument("--power", help="power of each instance, from the sign-off power check")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -225,7 +226,7 @@ def main():
         name, path = item.split("=", 1)
         stage_sets.append((name, stage_names(path)))
     rows = collections.defaultdict(lambda: {"cells": 0, "pins": set(), "masters": collections.Counter(),
-                                            "stages": collections.Counter()})
+                                            "stages": collections.Counter(), "cells_list": []})
     masters = {row["cell"]: row["master"] for row in cells}
     for cell, ends in ends_of.items():
         pin = min(ends, key=lambda name: float(binding[name][1]["slack"]))
@@ -234,10 +235,21 @@ def main():
         key = (classify(path, places), mode, corner, need(float(path["slack"])))
         row = rows[key]
         row["cells"] += 1
+        row["cells_list"].append(cell)
         row["pins"].add(pin)
         row["masters"][masters[cell].split("_ASAP7")[0]] += 1
         stage = next((name for name, names in stage_sets if cell in names), args.stage)
         row["stages"][stage] += 1
+
+    power = {}
+    if args.power:
+        for row in read_tsv(args.power):
+            power[row["instance"]] = float(row["total_w"]) * 1e3
+        for cell in ends_of:
+            if cell not in power:
+                fail(f"{cell} has no power in {args.power}")
+        for key, row in rows.items():
+            row["power"] = sum(power[cell] for cell in row["cells_list"])
 
     total = len(cells)
     lines = []
@@ -253,6 +265,8 @@ def main():
     lines.append(f"hold_cells_for_the_margin {counts['margin']}")
     lines.append(f"hold_cells_for_no_check {counts['none']}")
     lines.append(f"pins_behind_hold_cells {len(pins)}")
+    if power:
+        lines.append(f"hold_cell_power_mw {sum(row['power'] for row in rows.values()):.4f}")
     lines.append("")
     lines.append("Need: check, the pin misses hold without its cells; margin, it meets hold but not the")
     lines.append(f"repair margin of {args.margin:g} ps; none, it meets the margin without them. Slacks")
@@ -282,7 +296,8 @@ def main():
     for key, row in sorted(rows.items(), key=lambda item: -item[1]["cells"]):
         masters_text = ", ".join(f"{name} {count}" for name, count in row["masters"].most_common())
         stages_text = ", ".join(f"{name} {count}" for name, count in row["stages"].most_common())
-        lines.append(f"{key[0]} ({key[1]}, {key[2]}, {key[3]}): {masters_text}; {stages_text}")
+        power_text = f"; {row['power'] * 1e3:.1f} uW" if power else ""
+        lines.append(f"{key[0]} ({key[1]}, {key[2]}, {key[3]}): {masters_text}; {stages_text}{power_text}")
 
     # Worst pin of the largest classes, in full
     lines.append("")
