@@ -49,14 +49,14 @@ check-route-bad:
 # -----------------------------------------------------------------------------
 
 # The whole build from the sources, the specification's own scripts that the
-# sign-off command does not cover, then the sign-off command on the final
-# layout. Own scripts and sign-off run even when an earlier one misses, and
+# sign-off command does not cover, and the hold account with release 1.1's
+# cell target, then the sign-off command on the final layout. Own scripts and sign-off run even when an earlier one misses, and
 # the target fails if any did. Give SIGNOFF_ARGS=--record to record the run.
 .PHONY: signoff signoff-build own-checks flat-check flat-check-bad
 
 SIGNOFF_ARGS ?=
 OWN_DIR       = $(BUILD)/own
-OWN_CHECKS    = sim-scan sim-reset4 sim-divider checks flat-check
+OWN_CHECKS    = sim-scan sim-reset4 sim-divider checks hold-account flat-check
 
 signoff-build:
 	$(MAKE) --no-print-directory final

@@ -59,6 +59,8 @@ step route-gate-bad make check-route-bad
 step equiv-final make equiv-place EQUIV_STAGE=eco
 step scan-shift make sim-scan
 step scan-shift-broken make sim-scan-broken
+step hold-account make hold-account
+step hold-account-bad make hold-account-bad
 step floorplan-check-routed make check-floorplan FLOORPLAN_ROUTED=build/flow/final/fbc.def
 signoff_step early --early build/flow/final/fbc.def --out build/signoff/landing-early
 
