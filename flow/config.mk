@@ -190,6 +190,10 @@ export CTS_SRAM_LEAD       = 10
 export CTS_WINDOW_MARGIN   = 5
 export CTS_DELAY_BUFS      = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_R
 
+# Delay cells of the clk_scan branches to the divided muxes, tried at each
+# step. Flavours scale apart between SS and FF, so the mix is chosen on both.
+export CTS_SCAN_DELAY_CELLS ?= BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+
 # Hold repair may add buffers up to this share of the cells, in percent
 export HOLD_BUFFER_PERCENT = 40
 # Delay cells that hold repair may use beside the buffers. In shift mode the
@@ -239,3 +243,14 @@ export GDS_ALLOW_EMPTY     = fakeram.*
 # sign-off extraction (setup 25 to 40 ps, hold 2.6 to 4.8 ps).
 export ECO_CLOCK_ROUNDS    = 3
 export ECO_SETUP_MARGIN    = 40
+
+# Hold margin (ps) of the ECO stage's repair. The sign-off extraction gave
+# 2.1 ps less hold than the flow's on the same layout (run route63l, 4.7
+# against 2.6 ps in shift mode at FF), and hold repair pads nothing beyond
+# its margin.
+export ECO_HOLD_MARGIN     = 7.5
+
+# SRAM inputs get a delay cell where their hold slack is under this margin
+# (ps), for the sign-off timing of the SRAM clock pins.
+export ECO_SRAM_HOLD_MARGIN = 20
+export ECO_SRAM_HOLD_CELL  = HB1xp67_ASAP7_75t_R

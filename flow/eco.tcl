@@ -155,11 +155,58 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, both modes" $setup $
 
 # The round repairs on the extracted wires, legalizes only the new and
 # resized cells, destroys the wires of every net whose pins changed or moved,
-# and routes those again. It runs only where something misses; a second
+# and routes those again. Hold is repaired to ECO_HOLD_MARGIN, for the
+# sign-off extraction. It runs only where something misses; a second
 # round would need a fresh extraction of the first, so it is a second run of
 # this stage on its result.
+# SRAM inputs whose hold slack at FF falls short of the given margin, in
+# either mode, get a delay cell in front, ahead of the hold repair. The
+# sign-off timing puts the SRAM clock pins up to 6 ps later than this
+# extraction, and its hold slack at an SRAM input up to 8 ps lower, against
+# about 2 ps at the registers (run route63o), and the rerouting after the
+# repair moved one more by 6 ps (run route63p). A pin with too little setup
+# slack at SS for the cell is left to the repair.
+proc sram_hold_cells {margin cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend pins [timer_pin $iterm]
+      }
+    }
+  }
+  set short [dict create]
+  foreach path_end [find_timing_paths -path_delay min -to $pins -scenes {fast shift_fast} \
+                      -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1 -slack_max $margin] {
+    dict set short [get_full_name [$path_end pin]] [$path_end pin]
+  }
+  set added 0
+  dict for {name pin} $short {
+    set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes {slow shift_slow} -group_path_count 1] 0]
+    if {$setup eq "" || [$setup slack] * 1e12 < 4 * $margin} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [box_centre $iterm] x y
+    set buffer [new_buffer $master sram_hold_$added $x $y]
+    set out [odb::dbNet_create $block sram_hold_${added}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    incr added
+  }
+  return $added
+}
+
 set drc [file join [stage_dir eco] drc.rpt]
-set misses [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < 0}]
+set misses [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)}]
 lappend figures [format "%-24s %12d" eco_rounds $misses]
 
 if {$misses} {
@@ -167,7 +214,10 @@ if {$misses} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-  repair_hold 0
+  set sram_cells [sram_hold_cells $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_SRAM_HOLD_CELL)]
+  puts "eco: $sram_cells delay cells ahead of SRAM inputs"
+  lappend figures [format "%-24s %12d" sram_hold_cells $sram_cells]
+  repair_hold $::env(ECO_HOLD_MARGIN)
 
   # Cells that the repair left alone stay where they are.
   set kept {}
