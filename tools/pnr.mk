@@ -60,12 +60,12 @@ cts_trial_INPUTS    = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/unit
 cts_trial_VARS      = $(LIB_VARS) CTS_BUF_LIST CTS_ROOT_BUF CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS CTS_MAX_SKEW
 
 CTS_VARS            = CTS_BUF_LIST CTS_ROOT_BUF CTS_CLOCK_RC_LAYERS CTS_TRUNK_LAYERS CTS_MAX_SKEW CTS_ARGS CTS_TAP_BUF \
-                      CTS_TAP_SEGMENT CTS_DIVIDED_FLAVOR CTS_DIVIDER_CELLS CTS_SRAM_BUF CTS_SRAM_LEAD CTS_DELAY_BUFS CTS_WINDOW_MARGIN
+                      CTS_TAP_SEGMENT CTS_DIVIDED_FLAVOR CTS_DIVIDER_CELLS CTS_SRAM_BUF CTS_SRAM_LEAD CTS_DELAY_BUFS CTS_SCAN_DELAY_CELLS CTS_WINDOW_MARGIN
 
 cts_tree_SCRIPT     = flow/cts_tree.tcl
 cts_tree_INPUTS     = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl \
-                      flow/clock_cells.tcl $(SDC_FILE) $(FLOW_BUILD)/place/fbc.odb
-cts_tree_VARS       = $(LIB_VARS) $(CTS_VARS)
+                      flow/clock_cells.tcl flow/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/place/fbc.odb
+cts_tree_VARS       = $(LIB_VARS) $(CTS_VARS) SCAN_CHAINS SCAN_NO_TAIL
 
 cts_SCRIPT          = flow/cts.tcl
 cts_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/cts_tree/fbc.odb
@@ -85,7 +85,7 @@ eco_SCRIPT          = flow/eco.tcl
 eco_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl \
                       flow/clock_cells.tcl flow/route_steps.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
                       $(FLOW_BUILD)/route/fbc.odb
-eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS ECO_SETUP_MARGIN CTS_WINDOW_MARGIN
+eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_SRAM_HOLD_CELL CTS_WINDOW_MARGIN
 
 PNR_STAGES = floorplan macros grid scan_swap global_place scan_stitch place cts_trial cts_tree cts route eco
 
@@ -207,14 +207,21 @@ $(FLOW_BUILD)/picture/fbc.png: $(FLOW_BUILD)/place/fbc.odb flow/picture.tcl
 	  PICTURE_FILE=$@ $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/picture.tcl \
 	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
-# The routed block, from the final DEF: wires on, supplies off
+# The routed block, from the final DEF: cells by unit, fences, M5 to M7
+# straps, no signal wires. The viewer writes a full-colour picture, which is
+# cut to 64 colours to keep the committed file small.
+MAGICK ?= magick
+
 layout-picture-routed: $(FLOW_BUILD)/picture/fbc_routed.png
 
-$(FLOW_BUILD)/picture/fbc_routed.png: $(FINAL)/stage.txt flow/picture_routed.tcl
+$(FLOW_BUILD)/picture/fbc_routed.png: $(FINAL)/stage.txt $(FLOW_BUILD)/floorplan/regions.tcl \
+                                      flow/picture_routed.tcl flow/units.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/fbc.def PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_FILE=$@ $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/picture_routed.tcl \
+	  PICTURE_REGIONS=$(FLOW_BUILD)/floorplan/regions.tcl PICTURE_FILE=$(@D)/fbc_routed_full.png \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/picture_routed.tcl \
 	  > $(@D)/picture_routed.log 2>&1 || { tail -20 $(@D)/picture_routed.log; exit 1; }
+	$(MAGICK) $(@D)/fbc_routed_full.png -limit thread $(NUM_CORES) +dither -colors 64 PNG8:$@
 
 CHECK_DEFS = --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
              --global $(FLOW_BUILD)/global_place/fbc.def \
@@ -253,6 +260,44 @@ input-hold: $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/fbc.odb
 	  $(PNR) -threads $(NUM_CORES) -exit flow/input_hold.tcl > $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.log; exit 1; }
 	@sed -n '1,/^=== scene/p' $(FLOW_BUILD)/$(INPUT_HOLD_STAGE)/input_hold.txt
+
+# Hold cells of a stage by the check that needs them, with the clock arrival
+# of each tree in both modes. The stage is read as it stands, never rebuilt,
+# so that another build's layout can be accounted with FLOW_BUILD. It fails on a hold cell that feeds no timed
+# pin, and on more hold cells than HOLD_ACCOUNT_MAX: release 1.1 keeps at
+# most half of release 1.0's 13,280 (run full4).
+.PHONY: hold-account hold-account-bad
+HOLD_ACCOUNT_STAGE ?= eco
+HOLD_ACCOUNT_DIR   ?= $(FLOW_BUILD)/$(HOLD_ACCOUNT_STAGE)/hold_account
+HOLD_ACCOUNT_MAX   ?= 6640
+# The margin that the stage's own hold repair aimed at
+HOLD_ACCOUNT_MARGIN ?= $(if $(filter eco,$(HOLD_ACCOUNT_STAGE)),$(ECO_HOLD_MARGIN),$(HOLD_SLACK_MARGIN))
+HOLD_ACCOUNT_ARGS   = --stage $(HOLD_ACCOUNT_STAGE) --margin $(HOLD_ACCOUNT_MARGIN) --max $(HOLD_ACCOUNT_MAX) \
+                      --stages cts=$(FLOW_BUILD)/cts/fbc.def route=$(FLOW_BUILD)/route/fbc.v
+
+hold-account:
+	@test -s $(FLOW_BUILD)/$(HOLD_ACCOUNT_STAGE)/fbc.odb || { echo "hold-account: no stage $(HOLD_ACCOUNT_STAGE) in $(FLOW_BUILD)"; exit 1; }
+	@mkdir -p $(HOLD_ACCOUNT_DIR)
+	HOLD_ACCOUNT_STAGE=$(HOLD_ACCOUNT_STAGE) HOLD_ACCOUNT_DIR=$(HOLD_ACCOUNT_DIR) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/hold_account.tcl > $(HOLD_ACCOUNT_DIR)/account.log 2>&1 || \
+	  { tail -20 $(HOLD_ACCOUNT_DIR)/account.log; exit 1; }
+	TREE_ARRIVALS_STAGE=$(HOLD_ACCOUNT_STAGE) TREE_ARRIVALS_REPORT=$(HOLD_ACCOUNT_DIR)/trees.txt \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/tree_arrivals.tcl > $(HOLD_ACCOUNT_DIR)/trees.log 2>&1 || \
+	  { tail -20 $(HOLD_ACCOUNT_DIR)/trees.log; exit 1; }
+	$(PYTHON) checks/hold_account.py --dir $(HOLD_ACCOUNT_DIR) $(HOLD_ACCOUNT_ARGS) \
+	  --trees $(HOLD_ACCOUNT_DIR)/trees.txt --out $(HOLD_ACCOUNT_DIR)/account.txt
+
+# The account of a copy in which one hold cell feeds no pin must fail.
+hold-account-bad:
+	@test -s $(HOLD_ACCOUNT_DIR)/cells.tsv || { echo "hold-account-bad: run make hold-account first"; exit 1; }
+	@rm -rf $(HOLD_ACCOUNT_DIR)/bad && mkdir -p $(HOLD_ACCOUNT_DIR)/bad
+	@cp $(HOLD_ACCOUNT_DIR)/paths.tsv $(HOLD_ACCOUNT_DIR)/clocks.tsv $(HOLD_ACCOUNT_DIR)/bad/
+	@awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = "" } { print }' $(HOLD_ACCOUNT_DIR)/cells.tsv > $(HOLD_ACCOUNT_DIR)/bad/cells.tsv
+	@$(PYTHON) checks/hold_account.py --dir $(HOLD_ACCOUNT_DIR)/bad $(HOLD_ACCOUNT_ARGS) \
+	  --trees $(HOLD_ACCOUNT_DIR)/trees.txt --out $(HOLD_ACCOUNT_DIR)/bad/account.txt > $(HOLD_ACCOUNT_DIR)/bad/account.log 2>&1; \
+	  status=$$?; tail -1 $(HOLD_ACCOUNT_DIR)/bad/account.log; \
+	  if [ $$status -eq 0 ]; then echo "hold-account-bad: a cell that feeds no pin passed"; exit 1; fi; \
+	  echo "hold-account-bad: the account failed on a cell that feeds no pin, as it must"
 
 # Runs one script of one's own in the flow's settings, for a look at a stage
 .PHONY: pnr-script
