@@ -126,14 +126,15 @@ workload = "test=workload"
 # Release 1.1 goals
 # ------------------------------------------------------------------------------
 
-# Hold repair in release 1.0 (run full4) padded ends that met hold and
-# balanced the clk_scan branches on the functional mode. Removing the causes
-# must cost no power, and must keep the slack of release 1.0 within a few ps.
-# The hold cell count is the hold account's own figure (make hold-account).
+# The hold cells removed in release 1.1 must show in the power of the bench
+# workload: below release 1.0's 75.92 mW (run full4). The hold cell count
+# itself is the hold account's figure (make hold-account).
 [[goal]]
 figure = "power_mw"
 max = 75.9
 
+# Removing hold cells may not cost the setup margin that release 1.0 kept
+# for the SS corner (+46.4 ps in run full4), in either mode.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.040
@@ -142,6 +143,8 @@ min = 0.040
 figure = "setup_slack_shift_SS_ns"
 min = 0.040
 
+# Hold repair no longer pads ends that meet its margin, so the hold slack at
+# FF must keep most of release 1.0's +5.3 ps, in either mode.
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.004
