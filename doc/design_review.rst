@@ -227,3 +227,35 @@ cases below.
        written out.
      - ``make views-sdc-compare`` on the views of run full4 (every path
        group and port slack within 0.1 ps) and ``make views-sdc-compare-bad``
+   * - C7
+     - About one cell in seven of release 1.0 was a hold cell (13,280), and
+       their count moved by up to 30% with the placement. The repair padded
+       ends that met hold (8,438 cells for no check), ``clk_scan`` reached
+       the divided trees 40 to 55 ps after ``clk_core`` in shift mode, and
+       the scan chains joined two clock leaves at 17,536 hops.
+     - Hold repair pads nothing beyond its margin, the ``clk_scan``
+       branches are balanced on the shift mode at SS and FF, each chain
+       runs through one leaf before the next, and the ECO stage repairs to
+       a margin set for the sign-off extraction, with a delay cell at each
+       SRAM input that is short of it.
+     - ``make hold-account`` on runs full4 and full5, ``make
+       hold-account-bad``, and the hold and power goals of run full5
+       (``runs/hold_account.rst``)
+   * - C8
+     - The routed picture showed signal wires over everything, so the
+       macros, the unit regions and the data flow could not be seen.
+     - The picture colours the cells by unit and draws the fences, the
+       SRAMs with their names and the straps of M5 to M7, without signal
+       wires.
+     - ``make layout-picture-routed`` on the layout of run full5
+       (``doc/images/fbc_routed.png``)
+   * - C9
+     - The record gave no argument for the surviving mutant that inverts
+       the row-3 compare of an engine's band-last tag.
+     - A probe shadows the mutant's tag over 125 runs and compares port
+       traces of mutated copies. The tag differs in 402,455 cycles but
+       never where it is read, so the compare is logic without function in
+       the functional mode. The RTL is unchanged.
+     - ``make probe-band-last``, ``make probe-band-last-ports`` and the
+       shadow made to follow the whole condition inverted
+       (``runs/README.rst``)

@@ -10,9 +10,9 @@ Hagondange-FBC is delivered as one hard block, ``fbc``, built in the ASAP7
 kit. It holds seven DPCM engines on a 1.11 GHz ``clk_core``, divides that
 clock for its ``clk_half`` and ``clk_quarter`` domains, and contains
 twelve SRAM macros. The chip carries two instances, one for each render
-output to memory. This is release 1.0, commit bcffbc5, whose layout was
+output to memory. This is release 1.1, commit 2c0ff5a, whose layout was
 built from a clean checkout and passed the sign-off command in both modes
-at the SS, TT and FF corners (run full4). Port behavior is given in the
+at the SS, TT and FF corners (run full5). Port behavior is given in the
 Hagondange-FBC interface, and the design in the Hagondange-FBC
 specification.
 
@@ -89,15 +89,15 @@ clk_scan     pin ``clk_scan``                 10.0 ns   300 ps  8 ps   shift
 The block assumes that each clock pin is driven by a BUFx8 of the clock
 controller. Counted from the ``clk_core`` pin at SS, the block's trees reach
 their registers and SRAMs at the insertion delays below, from the flow's
-report of run full4. The compositor's and the memory port's clocks are
+report of run full5. The compositor's and the memory port's clocks are
 balanced against these trees (section 4).
 
 ============ ===================== ==========
 Tree         Insertion at SS       Mean
 ============ ===================== ==========
-clk_core     355.0 to 376.5 ps     362.8 ps
-clk_half     379.8 to 394.1 ps     382.5 ps
-clk_quarter  375.2 to 382.7 ps     377.0 ps
+clk_core     355.3 to 375.0 ps     365.3 ps
+clk_half     381.5 to 397.3 ps     384.2 ps
+clk_quarter  375.3 to 385.9 ps     377.8 ps
 ============ ===================== ==========
 
 2.1 Divider sync
@@ -177,8 +177,8 @@ The minimum budgets are zero.
 
 The chip therefore times each neighbor against the clock as it arrives at
 the block's port registers, not against the ``clk_core`` pin. The
-``clk_core`` port registers spread 6.7 ps about their mean at worst (FF),
-against a limit of 45 ps (5% of the period), in run full4. Any skew between a
+``clk_core`` port registers spread 14.6 ps about their mean at worst (SS),
+against a limit of 45 ps (5% of the period), in run full5. Any skew between a
 neighbor's clock and that mean, and the neighbor's hold time, must be
 covered by delay on the chip's side, because the block meets hold only for
 data that changes at the reference edge or later.
@@ -226,10 +226,12 @@ chains too. Capture (``scan_mode`` high, ``scan_en`` low) is not a
 signed-off mode.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses
-from one clock tree to another, so no lock-up latch is needed. Each flop
-feeds the next from its inverted output, through the repeaters and inverters
-that the router added, so test patterns must be generated from the delivered
-netlist. The chains of that netlist, traced from each ``scan_in`` pin to its
+from one clock tree to another, so no lock-up latch is needed. Within its
+tree a chain passes through the flops of one clock leaf before it moves to
+the next leaf, so that few hops see the skew between leaves. Each flop
+feeds the next from its inverted output, through the repeaters, inverters
+and hold cells that the router added, so test patterns must be generated
+from the delivered netlist. The chains of that netlist, traced from each ``scan_in`` pin to its
 ``scan_out`` pin, are listed below.
 
 ========= ============ ================ ========
@@ -267,8 +269,9 @@ and take the widest functional budgets, so that no path is left untimed. The
 tester holds ``rst_n`` high while the chains shift. ``scan_mode`` is set once
 for each mode and never changed while a clock runs, and ``scan_en`` is held
 high through shift, so neither is timed against ``clk_scan``. In run
-full4, shift setup closed at +6,321.5 ps and hold at +5.9 ps in the flow's
-report.
+full5, shift setup closed at +6,344.2 ps and hold at +6.1 ps in the flow's
+report, and ``clk_scan`` reached the port registers within 14.4 ps of their
+mean at SS.
 
 Because the chains load the dividers and the reset sequence, the block must
 be taken through the reset of section 3, with its sync, before it returns to
@@ -320,7 +323,7 @@ Assumption                          Value
 static drop limit                   3% on each rail
 fakeram_256x128                     3.0 mW per macro, 8 macros
 fakeram7_64x256                     2.0 mW per macro, 4 macros
-workload power, typical corner      75.9 mW (run full4)
+workload power, typical corner      75.8 mW (run full5)
 =================================== ===============================
 
 The drop measured on each rail is listed below. Any drop in the chip's grid
@@ -329,8 +332,8 @@ comes on top of it.
 ====== ============= ======= =========
 Rail   Static drop   Limit   Run
 ====== ============= ======= =========
-VDD    1.18%         3%      full4
-VSS    1.26%         3%      full4
+VDD    1.30%         3%      full5
+VSS    1.45%         3%      full5
 ====== ============= ======= =========
 
 7 SRAM macros
@@ -377,26 +380,26 @@ and a read returns it on the next clock edge.
 =======
 
 The views of the routed block are written by ``make views`` into
-``build/views``, and are listed below with the commit of the release run, full4.
+``build/views``, and are listed below with the commit of the release run, full5.
 
 ========================= ================================================== ========
 File                      Contents                                           Commit
 ========================= ================================================== ========
-``fbc.gds``               layout, standard cells merged, SRAM cells empty    bcffbc5 
-``fbc.def``               routed layout with the supply grid                 bcffbc5 
-``fbc.lef``               abstract view with outline, pins and M1 to M7      bcffbc5 
+``fbc.gds``               layout, standard cells merged, SRAM cells empty    2c0ff5a 
+``fbc.def``               routed layout with the supply grid                 2c0ff5a 
+``fbc.lef``               abstract view with outline, pins and M1 to M7      2c0ff5a 
                           blocked
-``fbc_slow.lib``          timing model, SS, 0.63 V, 100 C                    bcffbc5 
-``fbc_typical.lib``       timing model, TT, 0.70 V, 25 C                     bcffbc5 
-``fbc_fast.lib``          timing model, FF, 0.77 V, 0 C                      bcffbc5 
-``fbc.v``                 final netlist with the scan chains stitched        bcffbc5 
-``fbc.spef``              parasitics of the routed block                     bcffbc5 
-``fbc_func_slow.sdc``     function mode constraints, SS                      bcffbc5 
-``fbc_func_typical.sdc``  function mode constraints, TT                      bcffbc5 
-``fbc_func_fast.sdc``     function mode constraints, FF                      bcffbc5 
-``fbc_shift_slow.sdc``    shift mode constraints, SS                         bcffbc5 
-``fbc_shift_typical.sdc`` shift mode constraints, TT                         bcffbc5 
-``fbc_shift_fast.sdc``    shift mode constraints, FF                         bcffbc5 
+``fbc_slow.lib``          timing model, SS, 0.63 V, 100 C                    2c0ff5a 
+``fbc_typical.lib``       timing model, TT, 0.70 V, 25 C                     2c0ff5a 
+``fbc_fast.lib``          timing model, FF, 0.77 V, 0 C                      2c0ff5a 
+``fbc.v``                 final netlist with the scan chains stitched        2c0ff5a 
+``fbc.spef``              parasitics of the routed block                     2c0ff5a 
+``fbc_func_slow.sdc``     function mode constraints, SS                      2c0ff5a 
+``fbc_func_typical.sdc``  function mode constraints, TT                      2c0ff5a 
+``fbc_func_fast.sdc``     function mode constraints, FF                      2c0ff5a 
+``fbc_shift_slow.sdc``    shift mode constraints, SS                         2c0ff5a 
+``fbc_shift_typical.sdc`` shift mode constraints, TT                         2c0ff5a 
+``fbc_shift_fast.sdc``    shift mode constraints, FF                         2c0ff5a 
 ========================= ================================================== ========
 
 Each Liberty view is written in a session with its corner alone, from the
@@ -414,7 +417,8 @@ the corner, so each mode has one SDC for each corner, to be read with the
 netlist, the SPEF and the libraries of that corner. They need no procedure of
 the sign-off command. Timed on the routed block, each gave the same worst
 setup and hold slack for every clock and through every port as the project's
-SDC, within 0.1 ps (``make views-sdc-compare`` on the views of run full4).
+SDC, within 0.1 ps (``make views-sdc-compare`` on the views of run full4,
+written by the same script, and not run again on those of full5).
 
 From a clean checkout, ``make views`` runs synthesis and all layout stages
 first, and ``make signoff`` builds everything and judges it.
@@ -430,23 +434,24 @@ the figure that bounds it and the run it comes from.
 ================================ ============================================================ ============
 Limit                            Figure                                                       Run
 ================================ ============================================================ ============
-global route overflow            14 gcell edges one track over after repair (14 at the first  full4
+global route overflow            21 gcell edges one track over after repair (21 at the first  full5
                                  global route), in the M5 strap column at x = 120.2 um beside
                                  the gather channel and at its east end. The detailed route
                                  closes them with no violation.
-typical-only SRAM views          SRAM delays derated by 10%. The power of 75.9 mW and the     full4
-                                 drop of 1.26% rest on these views.
-RTL comparison of                1 of 95,132 compare points is checked by random simulation   full4
+typical-only SRAM views          SRAM delays derated by 10%. The power of 75.8 mW and the     full5
+                                 drop of 1.45% rest on these views.
+RTL comparison of                1 of 95,132 compare points is checked by random simulation   full5
 ``u_in_port.spacing_ok``         of 20,000 cycles, not proved.
-DRC sampling                     The deck ran on 103 of the die's 513 windows, and left       full4
-                                 61,084 markers in 12 rules that stock blocks also break.
-clock slew at TT                 52.0 ps against the 60 ps limit, at the ``clk_quarter``      full4
+DRC sampling                     The deck ran on 103 of the die's 513 windows, and left       full5
+                                 62,378 markers in 12 rules that stock blocks also break.
+clock slew at TT                 54.8 ps against the 60 ps limit, at the ``clk_quarter``      full5
                                  divider flop.
-bench throughput window          7.879 Gpixel/s at seven engines, 1.3% above the true rate    full4
+bench throughput window          7.879 Gpixel/s at seven engines, 1.3% above the true rate    full5
                                  of one pixel per engine per core cycle.
-surviving mutants                30 of 30 overall and 18 of 20 in control logic. Neither      full4
-                                 survivor can be caught at the ports.
-netlist equivalence              ``scan_en`` held at 0 and the 16 scan outputs left out. The  full4
+surviving mutants                30 of 30 overall and 18 of 20 in control logic. Neither      full5
+                                 survivor can be caught at the ports, and the band-last
+                                 row-3 compare is logic without function.
+netlist equivalence              ``scan_en`` held at 0 and the 16 scan outputs left out. The  full5
                                  chains are checked by shifting through all 16.
 ================================ ============================================================ ============
 

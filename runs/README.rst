@@ -31,6 +31,12 @@ route63h eb7674f    route              +35.0    0        -113.7   13 (13)    0  
 route63i eb7674f    route              +12.8    0        +3.8     21 (23)    0     taken back
 route63j eb7674f    ECO, GDS           +40.0    0        +5.9     14 (14)    0     72.0%, 97,555 cells
 route63k eb7674f    global route                                  35 (40)          stopped
+route63l 23487ed    ECO, GDS           +50.8    0        +4.7     12 (13)    0     71.2%, 90,282 cells
+route63m 3218ef0    ECO, GDS           +52.0    0        +4.8     17 (14)    0     taken back, scan tails
+route63n 3218ef0    ECO, GDS           +52.0    0        +4.8     17 (14)    0     taken back, scan tails
+route63o 3218ef0    ECO, GDS           +40.4    0        +6.1     21 (21)    0     70.8%, 87,416 cells
+route63p 82c91a1    ECO, GDS           +40.4    0        +6.1     21 (21)    0     70.8%, 87,515 cells
+route63q 82c91a1    ECO, GDS           +40.4    0        +6.1     21 (21)    0     70.8%, 87,684 cells
 ======== ========== ================== ======== ======== ======== ========== ===== ========================
 
 The sign-off command's function checks were run on commit 55139e0 as run
@@ -45,7 +51,11 @@ placement's final overflow (gp) for the placement runs, and for the routed
 runs the gcell edges over capacity at the first global route, with the count
 after repair in parentheses. Cell counts leave out taps, fill and macros.
 route63b to route63k carry uncommitted trials of the changes that the
-following commit made, and their record is ``route63.rst``. route63d and
+following commit made, and their record is ``route63.rst``. route63l to
+route63q are the runs of release 1.1, each an uncommitted trial of the
+commit named (route63m and route63n of an earlier form of it that rewired
+the chain tails wrongly), and their record, with the hold cells of each, is
+``hold_account.rst``. route63d and
 route63e give the clock tree stage's timing, and route63h and route63i the
 route stage's, before the ECO stage's hold repair.
 
@@ -102,6 +112,7 @@ full1    fc886c6    route60      28 passed, ``record`` failed (no row yet)
 full2    63265de    route63f     28 passed, ``record`` failed (stale pending row); figures recorded
 full3    bbb3324    route63f     SIGNOFF PASS, 29 passed
 full4    bcffbc5    route63j     SIGNOFF PASS, 27 passed, from a clean checkout; release 1.0
+full5    2c0ff5a    route63q     SIGNOFF PASS, 28 passed, from a clean checkout; release 1.1
 ======== ========== ============ ===========================================
 
 The records are:
@@ -114,3 +125,6 @@ The records are:
 * ``signoff_full2.rst``, the whole sign-off runs on the 63% layout
 * ``signoff_full4.rst``, ``make signoff`` from a clean checkout, release 1.0
 * ``divider.rst``, the divider phase and band latency simulation of run full4
+* ``hold_account.rst``, the hold cells of release 1.0 by cause, and their
+  removal in release 1.1
+* ``signoff_full5.rst``, ``make signoff`` from a clean checkout, release 1.1
