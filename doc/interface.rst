@@ -112,6 +112,11 @@ in-phase sync                               no effect
 After a reset or an off-phase sync the input port drops beats until a packet
 with FS, so the first tile out is tile 0 of that frame's first band.
 
+Tile 0 of the first band that starts after a packet with FS has header bit 1
+(FF) set, and every other tile has it clear (specification, sections 3.6 and
+4). A frame's first tile is therefore found in ``out_data[1]``, without
+counting bands. Release 1.1 sent 0 in that bit in every tile.
+
 6 Timing at the ports
 =====================
 

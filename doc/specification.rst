@@ -170,11 +170,29 @@ exponent.
 3.6 Bitstream
 -------------
 
-Tile bit 0 is sent first. Bits 3:0 of the tile hold the header, the format
-code ``1001`` (bit 0 = 1, bit 1 = 0, bit 2 = 0, bit 3 = 1). The codes follow
-from bit 4, pixel by pixel in raster order, and within a pixel red, green,
-blue and alpha. The bits after the last code are 0. A tile is one 512-bit
-output beat, with tile bit n in ``out_data[n]``.
+Tile bit 0 is sent first. Bits 3:0 of the tile hold the header, which is
+listed below. The codes follow from bit 4, pixel by pixel in raster order, and
+within a pixel red, green, blue and alpha. The bits after the last code are 0.
+A tile is one 512-bit output beat, with tile bit n in ``out_data[n]``.
+
+===== ====== ===========================================================
+Bit   Field  Value
+===== ====== ===========================================================
+0     FMT    1
+1     FF     frame first: 1 in the first tile of a frame, otherwise 0
+2     FMT    0
+3     FMT    1
+===== ====== ===========================================================
+
+The first tile of a frame is tile 0 (tile A of pair 0) of the first band that
+starts after a packet with FS (section 4). Its header reads 1, 1, 0, 1 from
+bit 0, and every other tile keeps 1, 0, 0, 1. FF changes neither the header
+length nor the budget, so the codes of a tile do not depend on it. A decoder
+checks bits 0, 2 and 3 as the format code and reads bit 1 as FF, and the
+memory writer stores the tile as it comes. Release 1.1
+sent 0 in bit 1 of every tile, and a writer that counted bands to find a
+frame's first tile was one band off after a packet with FS had discarded a
+partly received band.
 
 4 Configuration
 ===============
@@ -209,6 +227,27 @@ pixel beats, and packets without FS, until a packet with FS arrives.
 Each engine latches the tables and budget when it receives row 0 of a tile
 pair, and the distributor tags the last tile pair of each band, so the
 configuration of a band holds for every tile of it.
+
+A packet with FS also marks the first band that starts after it as the
+frame's first band, whose tile 0 carries FF (section 3.6). The mark is held
+until that band's first pixel beat, and the cases are decided as listed
+below.
+
+============================================ ==============================================
+Input                                        Band with FF set in tile 0
+============================================ ==============================================
+FS, then pixel beats                         the first band
+FS inside a band                             the next band, the discarded band sends nothing
+two or more FS packets before a pixel beat   the first band after the last of them, once
+packets without FS between FS and the band   the first band, with the last packet's tables
+reset or off-phase sync, then FS             the first band after that FS
+============================================ ==============================================
+
+A frame in which no band completes leaves no trace at the output, so a writer
+that numbers frames by FF counts only frames that sent tiles. The mark
+travels with the band's first tile pair through the row bus and the engine,
+as the last-pair tag does, so a pair that is still coding when the next
+pair's row 0 arrives keeps its own mark.
 
 5 Clocks
 ========
@@ -275,7 +314,9 @@ edge ``E0 + 34``                     ``in_ready`` rises; the input port drops be
 
 A sync that finds the dividers off phase while the block runs asserts the
 three domain resets from edge ``E0 + 2`` and releases them as in the table,
-from ``E0 + 24``. The bands in flight are dropped. A sync during reset moves
+from ``E0 + 24``. The bands in flight are dropped, and so is a packet taken
+before ``in_ready`` rises at ``E0 + 34``, FS included, so the compositor
+sends the frame's FS packet after that edge. A sync during reset moves
 the divider phase but does not release the resets. An in-phase sync changes
 nothing.
 
