@@ -99,3 +99,112 @@ signoff:
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or the sign-off run missed"; fi; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# ECO 1: frame-first flag on the release 1.1 layout
+# -----------------------------------------------------------------------------
+
+# The patch applies to a copy of the tree in the ECO's own build folder, so
+# that rtl/, model/ and tb/ stay those of release 1.1. The copy's cases are
+# made by its own model, and a second design.json names its files from the
+# project's root for the sign-off command.
+.PHONY: eco1-tree
+
+ECO1_PATCH    = eco/eco1.patch
+ECO1_COPY     = Makefile design.json rtl model tb tests constraints tools flow checks
+ECO1_SOURCES := $(shell git ls-files $(ECO1_COPY) 2>/dev/null | grep -v '^tests/cases/')
+
+eco1-tree: $(ECO1_BUILD)/design.json
+
+$(ECO1_BUILD)/tree.sha: pnr-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_PATCH) $(ECO1_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1-tree: sources changed"; fi
+
+$(ECO1_BUILD)/design.json: $(ECO1_BUILD)/tree.sha
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	tar -cf - $(ECO1_SOURCES) | tar -xf - -C $(ECO1_SRC)
+	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+	cd $(ECO1_SRC) && mkdir -p tests/cases && python3 model/gen_cases.py > /dev/null && python3 model/check_model.py --quick
+	python3 -c 'import json, sys; root = sys.argv[1]; d = json.load(open(root + "/design.json")); \
+	  fix = lambda paths: [root + "/" + p for p in paths]; \
+	  d["files"] = fix(d["files"]); d["inc"] = fix(d["inc"]); \
+	  d["bench"]["files"] = fix(d["bench"]["files"]); d["bench"]["inc"] = fix(d["bench"]["inc"]); \
+	  d["bench"]["data"] = fix(d["bench"]["data"]); d["model"] = root + "/" + d["model"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
+	@echo "eco1-tree: $(ECO1_SRC) holds release 1.1 with $(ECO1_PATCH)"
+
+# The patched RTL is synthesized in the copy, with the release's scripts.
+.PHONY: eco1-synth eco1-cones
+
+ECO1_LEFS  = $(SC_LEF) $(ADDITIONAL_LEFS)
+
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): $(ECO1_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) synth BUILD=$(abspath $(ECO1_BUILD))
+
+# Fan-in cones of the changed registers, with the cell count of the trial
+eco1-cones: $(ECO1_EDITS)
+
+$(ECO1_EDITS): $(ECO1_SYNTH) $(SYNTH_NETLIST_FILES) flow/eco_cones.py
+	@mkdir -p $(ECO1_CONES)
+	python3 flow/eco_cones.py --release $(SYNTH_NETLIST_FILES) --patched $(ECO1_SYNTH) --lef $(ECO1_LEFS) \
+	  --prefix $(ECO1_PREFIX) --json $(ECO1_CONES)/cones.json --tcl $@ --report $(ECO1_CONES)/cones.txt
+
+# Own scripts of release 1.1 on the ECO's netlist and layout. The
+# simulations run in the patched copy, on its RTL and bench; the layout
+# checks read the ECO's stages beside the release's copied files.
+.PHONY: eco1-own-checks eco1-views eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account \
+        eco1-hold-account-bad eco1-flat-check eco1-route-gate eco1-equiv
+
+ECO1_OWN_DIR    = $(ECO1_BUILD)/own
+ECO1_OWN_CHECKS = eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account eco1-hold-account-bad \
+                  eco1-flat-check eco1-route-gate eco1-equiv eco1-clock-bad
+ECO1_ABS        = $(abspath $(ECO1_BUILD))
+
+eco1-views:
+	$(MAKE) --no-print-directory views BUILD=$(ECO1_BUILD)
+
+eco1-sim-scan:
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) sim-scan SCAN_NETLIST=$(ECO1_ABS)/flow/final/fbc.v \
+	  SCAN_REFERENCE=$(ECO1_ABS)/flow/final/fbc.v SCAN_STITCH=$(ECO1_ABS)/flow/final/chains.txt
+
+eco1-sim-reset4:
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) sim-reset4
+
+eco1-sim-divider:
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) sim-divider
+
+eco1-checks:
+	$(MAKE) --no-print-directory checks CHECK_FLOW=$(ECO1_FLOW) CHECK_DIR=$(ECO1_BUILD)/checks
+
+eco1-hold-account:
+	$(MAKE) --no-print-directory hold-account FLOW_BUILD=$(ECO1_FLOW) HOLD_ACCOUNT_STAGE=eco1 HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN)
+
+eco1-hold-account-bad:
+	$(MAKE) --no-print-directory hold-account-bad FLOW_BUILD=$(ECO1_FLOW) HOLD_ACCOUNT_STAGE=eco1 HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN)
+
+eco1-flat-check:
+	$(MAKE) --no-print-directory flat-check FINAL=$(ECO1_FINAL)
+
+eco1-route-gate:
+	python3 checks/route_gate.py --report $(ECO1_FINAL)/report.txt --route-report $(ECO1_FLOW)/route/report.txt \
+	  --pending signoff/pending
+
+eco1-equiv:
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) equiv-place BUILD=$(ECO1_ABS) EQUIV_STAGE=final
+
+eco1-own-checks:
+	@mkdir -p $(ECO1_OWN_DIR)
+	@failed=""; \
+	for target in $(ECO1_OWN_CHECKS); do \
+	  echo "=== $$target"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target > $(ECO1_OWN_DIR)/$$target.log 2>&1; status=$$?; \
+	  tail -n 12 $(ECO1_OWN_DIR)/$$target.log; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$target"; verdict=FAIL; else verdict=PASS; fi; \
+	  echo "=== $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1 own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "eco1 own checks: all pass"

@@ -254,3 +254,20 @@ export ECO_HOLD_MARGIN     = 7.5
 # (ps), for the sign-off timing of the SRAM clock pins.
 export ECO_SRAM_HOLD_MARGIN = 20
 export ECO_SRAM_HOLD_CELL  = HB1xp67_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# ECO 1
+# -----------------------------------------------------------------------------
+
+# Names of the cells and nets that the ECO adds start with this, and rounds
+# of routing and repair stop after this many.
+export ECO1_PREFIX         = eco1
+export ECO1_ROUNDS         = 3
+
+# The ECO's build folder: the patched copy of the tree, its synthesis, the
+# cones and the layout stage
+ECO1_BUILD                ?= $(BUILD)/eco1
+ECO1_SRC                   = $(ECO1_BUILD)/src
+ECO1_SYNTH                 = $(ECO1_BUILD)/synth/fbc.v
+ECO1_CONES                 = $(ECO1_BUILD)/cones
+ECO1_EDITS                 = $(ECO1_CONES)/edits.tcl
