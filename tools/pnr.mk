@@ -428,3 +428,74 @@ views-sdc-compare-bad: $(VIEW_COMPARE_DIR)/func_slow/committed/slack.tsv $(VIEW_
 	  if ! grep -q '^  in_cfg ' $(VIEW_BAD)/compare.txt; then \
 	    echo "views-sdc-compare-bad: in_cfg is not among the differences"; exit 1; fi; \
 	  echo "views-sdc-compare-bad: the comparison failed on the later in_cfg delay, as it must"
+
+# -----------------------------------------------------------------------------
+# ECO 1 on the release's final database
+# -----------------------------------------------------------------------------
+
+# The stage reads the release's final stage and writes only into the ECO's
+# own build folder. Files that later steps read from the release's stages
+# are copied beside it, so that no step of the ECO writes into the release.
+ECO1_FLOW    = $(ECO1_BUILD)/flow
+ECO1_STAGE   = $(ECO1_FLOW)/eco1
+ECO1_FINAL   = $(ECO1_FLOW)/final
+ECO1_SHARED  = floorplan/regions.tcl floorplan/regions.json floorplan/fbc.def global_place/fbc.def place/fbc.v \
+               scan_stitch/chains.txt cts_tree/trunk_nets.txt cts/fbc.def route/fbc.v route/report.txt
+
+eco1_INPUTS  = flow/eco1.tcl flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl \
+               flow/clock_budget.tcl flow/route_steps.tcl flow/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+               $(ECO1_EDITS) $(FINAL)/fbc.odb $(FINAL)/fbc.spef $(FLOW_BUILD)/floorplan/regions.tcl
+eco1_VARS    = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO1_PREFIX ECO1_ROUNDS SCAN_SWAP_MAP SCAN_CHAINS
+
+.PHONY: eco1 eco1-clock-bad
+
+$(ECO1_STAGE)/inputs.sha: pnr-force $(FINAL)/stage.txt $(ECO1_EDITS)
+	@mkdir -p $(@D)
+	@{ $(foreach var,$(eco1_VARS),printf '%s=%s\n' '$(var)' '$($(var))';) sha256sum $(eco1_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs changed"; fi
+
+$(ECO1_STAGE)/fbc.odb: $(ECO1_STAGE)/inputs.sha
+	@echo "eco1: running flow/eco1.tcl on $(FINAL)/fbc.odb"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(ECO1_FLOW) ECO1_BASE=$(FLOW_BUILD) ECO1_EDITS=$(ECO1_EDITS) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco1.tcl > $(@D)/eco1.log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(@D)/eco1.log; echo "eco1: failed, see $(@D)/eco1.log"; rm -f $@; exit 1; fi
+	@for file in $(ECO1_SHARED); do mkdir -p $(ECO1_FLOW)/$$(dirname $$file); cp $(FLOW_BUILD)/$$file $(ECO1_FLOW)/$$file; done
+	@echo "eco1: done in $$(cat $(@D)/runtime.txt)"
+
+$(ECO1_STAGE)/report.txt: $(ECO1_STAGE)/fbc.odb $(REPORT_INPUTS)
+	@echo "eco1: report"
+	@REPORT_STAGE=eco1 FLOW_BUILD=$(ECO1_FLOW) $(PNR) -threads $(NUM_CORES) -exit flow/report.tcl > $(@D)/report.log 2>&1 || \
+	  { tail -20 $(@D)/report.log; echo "eco1: report failed, see $(@D)/report.log"; rm -f $@; exit 1; }
+	@cat $@
+
+$(ECO1_STAGE)/fbc.gds: $(ECO1_STAGE)/fbc.odb flow/stream_gds.py
+	@echo "eco1: streaming GDS"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd def=$(ECO1_STAGE)/fbc.def -rd out=$@ \
+	  -rd tech=$(KLAYOUT_TECH_FILE) -rd top=$(DESIGN_NAME) -rd lefs="$(GDS_LEFS)" \
+	  -rd gds="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(@D)/gds.log 2>&1 || \
+	  { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@grep '^stream_gds' $(@D)/gds.log | tail -9
+
+eco1: $(ECO1_STAGE)/report.txt $(ECO1_STAGE)/fbc.gds
+	@mkdir -p $(ECO1_FINAL)
+	@for file in fbc.odb fbc.def fbc.v fbc.spef fbc.gds report.txt chains.txt; do cp $(ECO1_STAGE)/$$file $(ECO1_FINAL)/$$file; done
+	@echo eco1 > $(ECO1_FINAL)/stage.txt
+	@echo "eco1 final: from eco1"
+
+# The stage must stop at its clock check when one new flop is moved to the
+# clock of a neighbouring gate of the same tree: the configuration register
+# of engine 0 onto the clock of a pack stage chunk.
+ECO1_CLOCK_FAULT    = engine[0].u_engine/cfg_frame_first$$_DFF_P_
+ECO1_CLOCK_FAULT_TO = engine[0].u_engine/u_pack/g_chunk[0].chunk_a[0]$$_DFF_P_
+
+eco1-clock-bad: $(ECO1_EDITS) $(FINAL)/stage.txt
+	@mkdir -p $(ECO1_BUILD)/clock_bad/eco1
+	@FLOW_BUILD=$(ECO1_BUILD)/clock_bad ECO1_BASE=$(FLOW_BUILD) ECO1_EDITS=$(ECO1_EDITS) \
+	  ECO1_CLOCK_FAULT='$(ECO1_CLOCK_FAULT)' ECO1_CLOCK_FAULT_TO='$(ECO1_CLOCK_FAULT_TO)' \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco1.tcl > $(ECO1_BUILD)/clock_bad/eco1.log 2>&1; status=$$?; \
+	  grep -E 'eco1: (fault|clock)' $(ECO1_BUILD)/clock_bad/eco1.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'new registers on another clock' $(ECO1_BUILD)/clock_bad/eco1.log; then \
+	    echo "eco1-clock-bad: the stage did not stop at its clock check"; exit 1; fi; \
+	  echo "eco1-clock-bad: the clock check failed on the moved flop, as it must"
