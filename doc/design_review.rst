@@ -259,3 +259,109 @@ cases below.
      - ``make probe-band-last``, ``make probe-band-last-ports`` and the
        shadow made to follow the whole condition inverted
        (``runs/README.rst``)
+
+4 Cases of ECO 1
+================
+
+The frame-first flag of release 1.2 was reviewed before its RTL was written,
+from the requirements, the specification and the change with its proposed
+registers. The review traced the listed input cases through the proposal,
+built it and ran it with the release bench on regenerated cases, and found
+no fault in the proposed registers. Its findings on the format and the model
+are rows E7 to E11. Rows E1 to E6 are the findings on how the ECO is built,
+and rows E12 and E13 came from the ECO stage's own trial runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - The final database is filled, so new cells can only go where fill is
+       removed, and the closing fill would count as added cells.
+     - The stage removes only the fill under each new cell and fills again
+       under its own prefix. The sign-off command counts no fill as a
+       change of the frozen placement, and its added-cell figure leaves fill
+       out.
+     - ``make eco1`` (fill removed and added in the stage's figures) and
+       ``frozen`` of ``signoff/fbc_eco1.toml``
+   * - E2
+     - A change in the pack stage copies the shifter cones of chunk 0 into
+       seven engines, and a goal taken after the run bounds nothing.
+     - The flag is applied at the finished-pair store, one AND gate ahead
+       of bit 1 of tile A. The trial resynthesis gave 85 cells (19
+       registers and 66 cone cells), and the goal of at most 141 added
+       cells was written from it before the stage ran.
+     - ``make eco1-cones`` (``build/eco1/cones/cones.txt``) and the
+       ``cells_added`` goal
+   * - E3
+     - A flag read from the engine's configuration register at transfer
+       belongs to the next pair, whose row 0 arrives before the transfer.
+     - The flag moves on with row 3 into ``frame_first_late``, as the
+       band-last tag does.
+     - bench ``+test=frames +seed=8`` (one-band frames at P = 7, 57 and
+       64, where the next row 0 comes before the transfer)
+   * - E4
+     - A configuration with the limits alone fails equivalence on the scan
+       outputs and the crossing check on the reset and sync inputs.
+     - Both configurations include ``signoff/fbc.design.toml``, which
+       holds the modes, ports, macros, inserted scan and crossings.
+     - ``equiv`` and ``crossings`` of ``signoff/fbc_eco1.toml``
+   * - E5
+     - An ECO that writes into release 1.1's build paths makes the frozen
+       start its own result and overwrites the release's views and record
+       row.
+     - The ECO builds in ``build/eco1`` only. It reads the release's final
+       stage and copies the few release files that later checks read.
+     - ``make signoff``, which signs off both configurations in one build
+   * - E6
+     - A new flop on a neighbouring clock gate of the same tree loads on
+       the wrong enable, and only equivalence finds it.
+     - The stage puts each new flop on a leaf of the clock source that the
+       patched netlist gives it, and stops when a flop reaches another.
+     - ``make eco1-clock-bad`` (engine 0's configuration copy moved onto a
+       pack stage chunk's gate)
+   * - E7
+     - A flagged tile reads 1011 in bits 3:0, which a decoder that checks
+       the format code 1001 rejects.
+     - Bits 0, 2 and 3 are the format code and bit 1 is FF. The model's
+       decoder ignores FF, and the writer stores the tile as it comes.
+     - ``model/check_model.py`` (``decoder_rejects``) in the patched copy
+   * - E8
+     - The model's own checks and the stored cases fail with the FF rule.
+     - The patch updates the checks, and the copy's cases are generated
+       from the patched model.
+     - ``make eco1-tree`` (model check of the copy)
+   * - E9
+     - A frame that completes no band leaves no flagged tile, so a writer
+       numbering frames by FF can fall behind the compositor's count.
+     - The specification states that such a frame leaves no trace.
+     - bench ``+test=frames +seed=8`` (three FS packets in a row, one
+       flagged band)
+   * - E10
+     - Nothing said whether a decoder accepts bit 1 at either value.
+     - The specification states the decoder rule (row E7).
+     - ``model/check_model.py`` (a flagged tile decodes as the plain one)
+   * - E11
+     - An FS packet taken around an off-phase sync is lost with the bands
+       in flight, and nothing said so.
+     - The specification states that a packet taken before ``in_ready``
+       rises at ``E0 + 34`` is lost, so the compositor sends FS after it.
+     - bench ``+test=sync +seed=6`` (each restart's first tile is flagged)
+   * - E12
+     - The design repair of the first trial resized new cells in place, so
+       they overlapped their neighbours and the router left 26 markers.
+     - Release cells are kept from the repair, and new cells that a repair
+       moved or resized are placed again in filler sites.
+     - ``make eco1`` (no router marker, no release cell moved or resized)
+   * - E13
+     - Placed by their data alone, the configuration copies went up to
+       124 um from their clock gate's leaves, and one reached 413.7 ps
+       against the 380 ps ceiling.
+     - A new register on a clock gate is placed beside the gate's other
+       registers. The latest ``clk_core`` sink is then at 379.1 ps.
+     - ``make eco1`` (the stage's clock latency report) and ``make
+       eco1-checks``
