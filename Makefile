@@ -92,12 +92,18 @@ flat-check-bad:
 	  if [ $$status -eq 0 ]; then echo "flat-check-bad: two modules passed"; exit 1; fi; \
 	  echo "flat-check-bad: the check failed on two modules, as it must"
 
+# Release 1.1 first, then ECO 1 on its final database in the ECO's own
+# build folder, each with its own scripts and configuration.
 signoff:
 	@$(MAKE) --no-print-directory signoff-build || { echo "signoff: the build failed"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: an own check or the sign-off run missed"; fi; \
+	if $(MAKE) --no-print-directory eco1 eco1-views; then \
+	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	  signoff run signoff/fbc_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	else echo "signoff: the ECO 1 build failed"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run missed"; fi; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -138,7 +138,7 @@ proc eco_net {reference} {
       set iterm [$inst findITerm $b]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[string map {\\ {}} $a]_$b"]
+        set net [odb::dbNet_create $block "[regsub -all {[^A-Za-z0-9]+} $a _]_$b"]
         $iterm connect $net
       }
       touch $net
@@ -162,13 +162,18 @@ proc eco_net {reference} {
   }
 }
 
+# The database keeps the brackets and slashes of flat names escaped.
+proc db_name {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
 # Registers first, so that cone cells find their outputs
 set new_flops {}
 set changed_flops {}
 foreach entry $eco_registers {
   lassign $entry name master kind data output
   if {$kind eq "new"} {
-    set inst [odb::dbInst_create $block [require_master [scan_twin $master]] $name]
+    set inst [odb::dbInst_create $block [require_master [scan_twin $master]] [db_name $name]]
     [$inst findITerm QN] connect [eco_net [list new $output]]
     lappend new_flops $inst
   } else {

@@ -334,7 +334,7 @@ def main(argv=None):
     for cell in cone_cells:
         master, pins = patched.netlist.cells[cell]
         pin_nets = {pin: net_ref(patched.netlist.resolve(net)) for pin, net in sorted(pins.items())}
-        cells_out.append({"name": f"{args.prefix}_{cell.strip('_').replace('/', '_')}",
+        cells_out.append({"name": f"{args.prefix}_" + re.sub(r"[^A-Za-z0-9]+", "_", cell).strip("_"),
                           "source": cell, "master": master, "pins": pin_nets})
 
     registers_out = []

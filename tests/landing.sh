@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# landing.sh  Landing checks: model, bench, routed flow, early sign-off
+# landing.sh  Landing checks of the release and ECO 1
 # =============================================================================
 
 set -u
@@ -33,6 +33,12 @@ signoff_step() {
   step "$name" bash -c 'signoff run signoff/fbc.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
+eco1_signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff run signoff/fbc_eco1.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
 # Model and cases
 step model-check python3 model/check_model.py --quick
 
@@ -63,6 +69,14 @@ step hold-account make hold-account
 step hold-account-bad make hold-account-bad
 step floorplan-check-routed make check-floorplan FLOORPLAN_ROUTED=build/flow/final/fbc.def
 signoff_step early --early build/flow/final/fbc.def --out build/signoff/landing-early
+
+# ECO 1: the patched copy's lock, design and bench, its cones, and the
+# stage's clock check on a flop moved to another gate. The whole stage and
+# its checks stay in make signoff (README, section on CI).
+step eco1-tree make eco1-tree
+eco1_signoff_step eco1-bench --only lock,design,bench --out build/signoff/landing-eco1-bench
+step eco1-cones make eco1-cones
+step eco1-clock-bad make eco1-clock-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
