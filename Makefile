@@ -185,11 +185,14 @@ eco1-sim-divider:
 eco1-checks:
 	$(MAKE) --no-print-directory checks CHECK_FLOW=$(ECO1_FLOW) CHECK_DIR=$(ECO1_BUILD)/checks
 
+ECO1_HOLD_ARGS = FLOW_BUILD=$(ECO1_FLOW) HOLD_ACCOUNT_STAGE=eco1 HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN) \
+  HOLD_ACCOUNT_STAGES="cts=$(ECO1_FLOW)/cts/fbc.def route=$(ECO1_FLOW)/route/fbc.v eco=$(ECO1_FLOW)/eco/fbc.v"
+
 eco1-hold-account:
-	$(MAKE) --no-print-directory hold-account FLOW_BUILD=$(ECO1_FLOW) HOLD_ACCOUNT_STAGE=eco1 HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN)
+	$(MAKE) --no-print-directory hold-account $(ECO1_HOLD_ARGS)
 
 eco1-hold-account-bad:
-	$(MAKE) --no-print-directory hold-account-bad FLOW_BUILD=$(ECO1_FLOW) HOLD_ACCOUNT_STAGE=eco1 HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN)
+	$(MAKE) --no-print-directory hold-account-bad $(ECO1_HOLD_ARGS)
 
 eco1-flat-check:
 	$(MAKE) --no-print-directory flat-check FINAL=$(ECO1_FINAL)

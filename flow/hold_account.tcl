@@ -54,10 +54,10 @@ set scenes {fast shift_fast slow shift_slow}
 # Hold cells and the pins they feed
 # -----------------------------------------------------------------------------
 
-# Hold repair names every cell it inserts holdN, and the ECO stage its
-# delay cells at SRAM inputs sram_hold_N.
+# Hold repair names every cell it inserts holdN, the ECO stage its delay
+# cells at SRAM inputs sram_hold_N, and ECO 1 its delay cells eco1_holdN.
 proc is_hold_cell {inst} {
-  return [regexp {^(hold[0-9]+|sram_hold_[0-9]+)$} [$inst getName]]
+  return [regexp {^(hold[0-9]+|sram_hold_[0-9]+|eco1_hold[0-9]+)$} [$inst getName]]
 }
 
 proc output_net {inst} {
