@@ -272,8 +272,9 @@ HOLD_ACCOUNT_DIR   ?= $(FLOW_BUILD)/$(HOLD_ACCOUNT_STAGE)/hold_account
 HOLD_ACCOUNT_MAX   ?= 6640
 # The margin that the stage's own hold repair aimed at
 HOLD_ACCOUNT_MARGIN ?= $(if $(filter eco,$(HOLD_ACCOUNT_STAGE)),$(ECO_HOLD_MARGIN),$(HOLD_SLACK_MARGIN))
+HOLD_ACCOUNT_STAGES ?= cts=$(FLOW_BUILD)/cts/fbc.def route=$(FLOW_BUILD)/route/fbc.v
 HOLD_ACCOUNT_ARGS   = --stage $(HOLD_ACCOUNT_STAGE) --margin $(HOLD_ACCOUNT_MARGIN) --max $(HOLD_ACCOUNT_MAX) \
-                      --stages cts=$(FLOW_BUILD)/cts/fbc.def route=$(FLOW_BUILD)/route/fbc.v
+                      --stages $(HOLD_ACCOUNT_STAGES)
 
 hold-account:
 	@test -s $(FLOW_BUILD)/$(HOLD_ACCOUNT_STAGE)/fbc.odb || { echo "hold-account: no stage $(HOLD_ACCOUNT_STAGE) in $(FLOW_BUILD)"; exit 1; }
@@ -440,7 +441,7 @@ ECO1_FLOW    = $(ECO1_BUILD)/flow
 ECO1_STAGE   = $(ECO1_FLOW)/eco1
 ECO1_FINAL   = $(ECO1_FLOW)/final
 ECO1_SHARED  = floorplan/regions.tcl floorplan/regions.json floorplan/fbc.def global_place/fbc.def place/fbc.v \
-               scan_stitch/chains.txt cts_tree/trunk_nets.txt cts/fbc.def route/fbc.v route/report.txt
+               scan_stitch/chains.txt cts_tree/trunk_nets.txt cts/fbc.def route/fbc.v route/report.txt eco/fbc.v
 
 eco1_INPUTS  = flow/eco1.tcl flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl \
                flow/clock_budget.tcl flow/route_steps.tcl flow/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
