@@ -113,7 +113,8 @@ signoff:
 # The patch applies to a copy of the tree in the ECO's own build folder, so
 # that rtl/, model/ and tb/ stay those of release 1.1. The copy's cases are
 # made by its own model, and a second design.json names its files from the
-# project's root for the sign-off command.
+# project's root for the sign-off command. The bench runs from the project's
+# root, so that design.json also points its default case folder at the copy.
 .PHONY: eco1-tree
 
 ECO1_PATCH    = eco/eco1.patch
@@ -137,6 +138,7 @@ $(ECO1_BUILD)/design.json: $(ECO1_BUILD)/tree.sha
 	  d["files"] = fix(d["files"]); d["inc"] = fix(d["inc"]); \
 	  d["bench"]["files"] = fix(d["bench"]["files"]); d["bench"]["inc"] = fix(d["bench"]["inc"]); \
 	  d["bench"]["data"] = fix(d["bench"]["data"]); d["model"] = root + "/" + d["model"]; \
+	  d["bench"]["defines"] = {"FBC_CASES": "\"%s/tests/cases\"" % root}; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
 	@echo "eco1-tree: $(ECO1_SRC) holds release 1.1 with $(ECO1_PATCH)"
 

@@ -145,7 +145,22 @@ proc eco_net {reference} {
       return $net
     }
     port {
+      # The release reaches its logic from an input port through the port's
+      # buffer, and so does the copy.
       set net [[$block findBTerm $a] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      }
       touch $net
       return $net
     }
