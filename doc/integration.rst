@@ -420,6 +420,26 @@ setup and hold slack for every clock and through every port as the project's
 SDC, within 0.1 ps (``make views-sdc-compare`` on the views of run full4,
 written by the same script, and not run again on those of full5).
 
+Release 1.2 (ECO 1) writes the same views of its own layout into
+``build/eco1/views`` with ``make eco1-views``. Its ports, pins, outline and
+placement of every release cell are those of release 1.1, and the views
+compare with release 1.1's as listed below.
+
+========================= ============================================================
+File                      Release 1.2 against release 1.1
+========================= ============================================================
+``fbc.lef``               unchanged, byte for byte
+``fbc.gds``, ``fbc.def``  new cells and fill in the input port, distributor and engines,
+                          and the nets routed again
+``fbc.v``                 19 new registers, 66 cone cells, 8 buffers and 10 hold cells
+                          added, one hold cell removed, 19 scan hops split by the new flops
+``fbc.spef``              new and rerouted nets
+``fbc_*.lib``             the same arcs and pins, with delays moved by the new loads
+``fbc_*.sdc``             the same constraints, with other reference register pins for
+                          the port budgets, because the mean arrivals moved with the new
+                          sinks
+========================= ============================================================
+
 From a clean checkout, ``make views`` runs synthesis and all layout stages
 first, and ``make signoff`` builds everything and judges it.
 ``tools/README.rst`` names the tool and version that run synthesis, the

@@ -101,7 +101,8 @@ that, because capture is not a signed-off mode. The RTL is not changed in
 release 1.1. Neither survivor can be caught by a test at the ports.
 
 The RTL was frozen at commit 081362b, the last change that a run called for
-(``route63.rst``). No later commit touches ``rtl/``.
+(``route63.rst``). No later commit touches ``rtl/``. The RTL change of release
+1.2 is the patch ``eco/eco1.patch``, applied to a copy of the tree.
 
 The whole sign-off runs are listed below.
 
@@ -113,6 +114,8 @@ full2    63265de    route63f     28 passed, ``record`` failed (stale pending row
 full3    bbb3324    route63f     SIGNOFF PASS, 29 passed
 full4    bcffbc5    route63j     SIGNOFF PASS, 27 passed, from a clean checkout; release 1.0
 full5    2c0ff5a    route63q     SIGNOFF PASS, 28 passed, from a clean checkout; release 1.1
+full6    a653bab    route63q,    SIGNOFF PASS for both configurations; release 1.2
+                    eco1
 ======== ========== ============ ===========================================
 
 The records are:
@@ -128,3 +131,4 @@ The records are:
 * ``hold_account.rst``, the hold cells of release 1.0 by cause, and their
   removal in release 1.1
 * ``signoff_full5.rst``, ``make signoff`` from a clean checkout, release 1.1
+* ``eco1.rst``, ECO 1 and its sign-off in run full6, release 1.2

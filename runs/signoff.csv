@@ -23,3 +23,32 @@ fbc,setup_slack_ns,0.045929
 fbc,synth_cells,73692
 fbc,timed_endpoints,129609
 fbc,wire_length_um,1.1362e+06
+fbc_eco1,band_latency_margin_q,31.7143
+fbc_eco1,band_latency_spread_q,0
+fbc_eco1,bench_band_latency_p16_q,70
+fbc_eco1,bench_band_latency_p1_q,34
+fbc_eco1,bench_band_latency_p32_q,106
+fbc_eco1,bench_band_latency_p57_q,162
+fbc_eco1,bench_band_latency_p5_q,44
+fbc_eco1,bench_band_latency_q,178
+fbc_eco1,bench_engines,7
+fbc_eco1,bench_ff_behind,21
+fbc_eco1,bench_ff_expected,1
+fbc_eco1,bench_ff_held,4
+fbc_eco1,bench_ff_restarts,4
+fbc_eco1,bench_ff_tiles,1
+fbc_eco1,bench_gpixel_per_s,7.879
+fbc_eco1,cell_area_um2,17167.4
+fbc_eco1,core_area_um2,49196.2
+fbc_eco1,die_area_um2,50172.8
+fbc_eco1,excepted_endpoints,2658
+fbc_eco1,exceptions,8
+fbc_eco1,gpixel_per_s_per_engine,1.12557
+fbc_eco1,hold_slack_ns,0.005212
+fbc_eco1,max_delays_ns,5.9
+fbc_eco1,period_ns,0.9
+fbc_eco1,power_mw,75.8479
+fbc_eco1,setup_slack_ns,0.045928
+fbc_eco1,synth_cells,73794
+fbc_eco1,timed_endpoints,129686
+fbc_eco1,wire_length_um,1.13797e+06
