@@ -133,13 +133,7 @@ $(ECO1_BUILD)/design.json: $(ECO1_BUILD)/tree.sha
 	tar -cf - $(ECO1_SOURCES) | tar -xf - -C $(ECO1_SRC)
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
 	cd $(ECO1_SRC) && mkdir -p tests/cases && python3 model/gen_cases.py > /dev/null && python3 model/check_model.py --quick
-	python3 -c 'import json, sys; root = sys.argv[1]; d = json.load(open(root + "/design.json")); \
-	  fix = lambda paths: [root + "/" + p for p in paths]; \
-	  d["files"] = fix(d["files"]); d["inc"] = fix(d["inc"]); \
-	  d["bench"]["files"] = fix(d["bench"]["files"]); d["bench"]["inc"] = fix(d["bench"]["inc"]); \
-	  d["bench"]["data"] = fix(d["bench"]["data"]); d["model"] = root + "/" + d["model"]; \
-	  d["bench"]["defines"] = {"FBC_CASES": "\"%s/tests/cases\"" % root}; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
+	$(call tree_design_json,$(ECO1_SRC),$@)
 	@echo "eco1-tree: $(ECO1_SRC) holds release 1.1 with $(ECO1_PATCH)"
 
 # The patched RTL is synthesized in the copy, with the release's scripts.
@@ -219,3 +213,115 @@ eco1-own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1 own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco1 own checks: all pass"
+
+# -----------------------------------------------------------------------------
+# Derivative fbc8: eight engines (release 2.0)
+# -----------------------------------------------------------------------------
+
+# The derivative's tree is release 1.1 with the ECO 1 patch and then its own
+# patch, which sets ENGINES = 8 in the package and may touch nothing else:
+# the step fails before it copies anything when the patch goes beyond that.
+# rtl/, tb/ and the ECO 1 patch stay as released. Its layout settings are
+# those of flow/config.mk with flow/fbc8.mk on top (variant.mk in the copy
+# names the variant), and its build folder is its own.
+.PHONY: fbc8-tree fbc8-patch-scope fbc8-patch-scope-bad
+
+FBC8_PATCH    = eco/fbc8.patch
+FBC8_PACKAGE  = rtl/fbc_pkg.sv
+FBC8_LINE     = \s*localparam int ENGINES = [0-9]+;
+FBC8_BUILD   ?= $(BUILD)/fbc8
+FBC8_SRC      = $(FBC8_BUILD)/src
+FBC8_ABS      = $(abspath $(FBC8_BUILD))
+FBC8_SOURCES := $(ECO1_SOURCES)
+
+# design.json of a patched copy, with its files named from the project's
+# root for the sign-off command, and the bench's case folder in the copy.
+# Arguments: the copy's root, the file to write
+define tree_design_json
+python3 -c 'import json, sys; root = sys.argv[1]; d = json.load(open(root + "/design.json")); \
+  fix = lambda paths: [root + "/" + p for p in paths]; \
+  d["files"] = fix(d["files"]); d["inc"] = fix(d["inc"]); \
+  d["bench"]["files"] = fix(d["bench"]["files"]); d["bench"]["inc"] = fix(d["bench"]["inc"]); \
+  d["bench"]["data"] = fix(d["bench"]["data"]); d["model"] = root + "/" + d["model"]; \
+  d["bench"]["defines"] = {"FBC_CASES": "\"%s/tests/cases\"" % root}; \
+  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $(2)
+endef
+
+fbc8-patch-scope:
+	python3 checks/patch_scope.py --patch $(FBC8_PATCH) --allow-file $(FBC8_PACKAGE) --allow-line '$(FBC8_LINE)'
+
+fbc8-tree: $(FBC8_BUILD)/design.json
+
+$(FBC8_BUILD)/tree.sha: pnr-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_PATCH) $(FBC8_PATCH) $(FBC8_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fbc8-tree: sources changed"; fi
+
+$(FBC8_BUILD)/design.json: $(FBC8_BUILD)/tree.sha checks/patch_scope.py
+	$(MAKE) --no-print-directory fbc8-patch-scope
+	rm -rf $(FBC8_SRC) && mkdir -p $(FBC8_SRC)
+	tar -cf - $(FBC8_SOURCES) | tar -xf - -C $(FBC8_SRC)
+	patch -d $(FBC8_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+	patch -d $(FBC8_SRC) -p1 --no-backup-if-mismatch --quiet < $(FBC8_PATCH)
+	echo 'FBC_VARIANT = fbc8' > $(FBC8_SRC)/variant.mk
+	cd $(FBC8_SRC) && mkdir -p tests/cases && python3 model/gen_cases.py > /dev/null && python3 model/check_model.py --quick
+	$(call tree_design_json,$(FBC8_SRC),$@)
+	@echo "fbc8-tree: $(FBC8_SRC) holds release 1.1 with $(ECO1_PATCH) and $(FBC8_PATCH)"
+
+# The tree step must fail, and copy nothing, on a patch that also touches
+# the bench: here it widens the bench's latency limit by four cycles.
+FBC8_BAD = $(FBC8_BUILD)/patch_bad
+
+fbc8-patch-scope-bad:
+	@rm -rf $(FBC8_BAD) && mkdir -p $(FBC8_BAD)/a/tb $(FBC8_BAD)/b/tb
+	@cp tb/fbc_tb.sv $(FBC8_BAD)/a/tb/ && sed 's/= 76 + 1024 \/ ENGINES;/= 80 + 1024 \/ ENGINES;/' tb/fbc_tb.sv > $(FBC8_BAD)/b/tb/fbc_tb.sv
+	@{ cat $(FBC8_PATCH); cd $(FBC8_BAD) && diff -u a/tb/fbc_tb.sv b/tb/fbc_tb.sv | sed -e '1s|^--- [^\t]*|--- a/tb/fbc_tb.sv|' -e '2s|^+++ [^\t]*|+++ b/tb/fbc_tb.sv|'; } \
+	  > $(FBC8_BAD)/fbc8.patch || true
+	@grep -q '^+++ b/tb/fbc_tb.sv' $(FBC8_BAD)/fbc8.patch || { echo "fbc8-patch-scope-bad: no bench hunk was made"; exit 1; }
+	@$(MAKE) --no-print-directory fbc8-tree FBC8_PATCH=$(FBC8_BAD)/fbc8.patch FBC8_BUILD=$(FBC8_BAD)/build \
+	  > $(FBC8_BAD)/tree.log 2>&1; status=$$?; \
+	  grep '^patch-scope' $(FBC8_BAD)/tree.log; \
+	  if [ $$status -eq 0 ]; then echo "fbc8-patch-scope-bad: the tree step passed a patch that touches the bench"; exit 1; fi; \
+	  if [ -e $(FBC8_BAD)/build/src ]; then echo "fbc8-patch-scope-bad: the tree step copied the tree"; exit 1; fi; \
+	  echo "fbc8-patch-scope-bad: the tree step failed on a patch that touches the bench, as it must"
+
+# Synthesis of the derivative in its copy, with the release's scripts
+.PHONY: fbc8-synth
+FBC8_SYNTH = $(FBC8_BUILD)/synth/fbc.v
+
+fbc8-synth: $(FBC8_SYNTH)
+
+$(FBC8_SYNTH): $(FBC8_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(FBC8_SRC) synth BUILD=$(FBC8_ABS)
+
+# Layout, views and own scripts of the derivative run in its copy, on its
+# netlist, into its build folder, with the release's scripts. Each target
+# fbc8-NAME runs the release's target NAME there. The release's netlist
+# path, which make exports, is replaced by the copy's.
+FBC8_GOALS = floorplan place cts-trial cts-tree cts route eco final views layout-picture layout-picture-routed \
+             check-floorplan check-floorplan-bad hold-account hold-account-bad equiv equiv-place \
+             sim-bench sim-scan sim-scan-broken sim-reset4 sim-divider checks checks-bad flat-check flat-check-bad \
+             crossing-skew-divided input-hold pnr-script route-trial
+FBC8_ARGS ?=
+
+.PHONY: $(addprefix fbc8-,$(FBC8_GOALS)) fbc8-route-gate fbc8-route-gate-bad
+
+$(addprefix fbc8-,$(FBC8_GOALS)): fbc8-%: $(FBC8_SYNTH)
+	$(MAKE) --no-print-directory -C $(FBC8_SRC) $* BUILD=$(FBC8_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v $(FBC8_ARGS)
+
+# The derivative's routed-stage gate names its items fbc8-flow-*, so that
+# only rows of its own in signoff/pending can stand for a miss of it.
+FBC8_FINAL = $(FBC8_BUILD)/flow/final
+FBC8_GATE  = python3 checks/route_gate.py --prefix fbc8-flow- --pending signoff/pending
+
+fbc8-route-gate:
+	$(FBC8_GATE) --report $(FBC8_FINAL)/report.txt --route-report $(FBC8_BUILD)/flow/route/report.txt
+
+fbc8-route-gate-bad:
+	@mkdir -p $(FBC8_BUILD)/flow/route_bad
+	sed -E '0,/^(func +clk_core +fast +hold +)[0-9.]+/s//\1-1.0/' $(FBC8_FINAL)/report.txt > $(FBC8_BUILD)/flow/route_bad/report.txt
+	@if cmp -s $(FBC8_FINAL)/report.txt $(FBC8_BUILD)/flow/route_bad/report.txt; then echo "fbc8-route-gate-bad: no slack was changed"; exit 1; fi
+	@$(FBC8_GATE) --report $(FBC8_BUILD)/flow/route_bad/report.txt --route-report $(FBC8_BUILD)/flow/route/report.txt \
+	  > $(FBC8_BUILD)/flow/route_bad/gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(FBC8_BUILD)/flow/route_bad/gate.log; \
+	  if [ $$status -ne 1 ]; then echo "fbc8-route-gate-bad: the gate ended $$status, not 1"; exit 1; fi; \
+	  echo "fbc8-route-gate-bad: the gate failed on a negative hold slack, as it must"

@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--route-report", required=True, help="report of the route stage, for its overflow")
+    parser.add_argument("--prefix", default="flow-",
+                        help="start of each item's name, which is its key in the pending list; a derivative has its own")
     args = parser.parse_args()
 
     try:
@@ -112,21 +114,21 @@ def main():
 
     for name in OVERFLOW_FIGURES:
         value = int(route_figures[name])
-        judge("flow-route_overflow", value == 0, f"{name} {value} gcell edges (must be 0)")
+        judge(f"{args.prefix}route_overflow", value == 0, f"{name} {value} gcell edges (must be 0)")
 
     for name in ZERO_FIGURES:
         value = int(figures[name])
-        judge(f"flow-{name}", value == 0, f"{value} (must be 0)")
+        judge(f"{args.prefix}{name}", value == 0, f"{value} (must be 0)")
 
     for mode, group, scene, check, wns, tns, ends in slacks:
         if wns == "none":
-            judge(f"flow-slack", False, f"{mode} {group} {scene} {check}: no paths")
+            judge(f"{args.prefix}slack", False, f"{mode} {group} {scene} {check}: no paths")
             continue
-        judge("flow-slack", float(wns) >= 0.0,
+        judge(f"{args.prefix}slack", float(wns) >= 0.0,
               f"{mode} {group} {scene} {check} {float(wns):+.1f} ps over {ends} endpoints")
 
     for clock, sinks, low, mean, high, skew, budget, result in budgets:
-        judge("flow-latency", result == "meets", f"{clock} {low} to {high} ps against {budget}")
+        judge(f"{args.prefix}latency", result == "meets", f"{clock} {low} to {high} ps against {budget}")
 
     print(f"route gate: {'FAIL' if misses else 'pass'} ({misses} misses, {listed} open items listed in "
           f"{args.pending}) on {args.report}")

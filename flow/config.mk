@@ -271,3 +271,15 @@ ECO1_SRC                   = $(ECO1_BUILD)/src
 ECO1_SYNTH                 = $(ECO1_BUILD)/synth/fbc.v
 ECO1_CONES                 = $(ECO1_BUILD)/cones
 ECO1_EDITS                 = $(ECO1_CONES)/edits.tcl
+
+# -----------------------------------------------------------------------------
+# Derivatives
+# -----------------------------------------------------------------------------
+
+# A derivative's copy of the tree names its variant in variant.mk, and its
+# own settings then come on top of these from flow/<variant>.mk. The release
+# has no variant.mk.
+-include variant.mk
+ifneq ($(FBC_VARIANT),)
+include flow/$(FBC_VARIANT).mk
+endif

@@ -116,6 +116,18 @@ foreach name $engines {
   }
 }
 
+# By gather group, the engines fill the middle columns in index order, north
+# then south, and the last two go east. Each group of four then holds two
+# neighbouring columns, or the last column and the east pair, so that its
+# tile wires meet within one stretch of the channel.
+set arrangement [expr {[info exists ::env(ENGINE_ARRANGEMENT)] ? $::env(ENGINE_ARRANGEMENT) : "size"}]
+if {$arrangement eq "groups"} {
+  set east_engines [lrange $engines end-1 end]
+  set middle_engines [lrange $engines 0 end-2]
+} elseif {$arrangement ne "size"} {
+  error "floorplan: unknown ENGINE_ARRANGEMENT $arrangement"
+}
+
 # -----------------------------------------------------------------------------
 # Macros, found by name and by their cell
 # -----------------------------------------------------------------------------
@@ -251,7 +263,18 @@ set quarter_w [expr {max(3.0, sqrt([unit_area quarter_divider] / $density))}]
 # Central channel: the first gather stage and four spare rows. The row bus
 # repeaters come after the fences are gone, so they need no room here.
 set bus_free [expr {4 * $row_h}]
-set distributor_w [strip_width distributor $core_h]
+
+# The distributor takes a strip west of the channel, or the gap between the
+# line buffer's macro rows, east of the clk_half divider, which leaves its
+# width to the engines.
+set distributor_place [expr {[info exists ::env(DISTRIBUTOR_PLACE)] ? $::env(DISTRIBUTOR_PLACE) : "strip"}]
+if {$distributor_place eq "strip"} {
+  set distributor_w [strip_width distributor $core_h]
+} elseif {$distributor_place eq "west"} {
+  set distributor_w 0.0
+} else {
+  error "floorplan: unknown DISTRIBUTOR_PLACE $distributor_place"
+}
 
 proc largest_area {names} {
   return [tcl::mathfunc::max {*}[lmap name $names {unit_area $name}]]
@@ -330,12 +353,34 @@ dict set fences [lindex $east_engines 0] [list $east_x $inner_y0 $packer_x0 [exp
 # every middle engine box gets the same area.
 set middle_count [llength $middle_engines]
 set north_count [expr {($middle_count + 1) / 2}]
-set north_row [lrange $middle_engines 0 [expr {$north_count - 1}]]
-set south_row [lrange $middle_engines $north_count end]
+if {$arrangement eq "groups"} {
+  set north_row {}
+  set south_row {}
+  foreach {north south} $middle_engines {
+    lappend north_row $north
+    if {$south ne ""} {
+      lappend south_row $south
+    }
+  }
+} else {
+  set north_row [lrange $middle_engines 0 [expr {$north_count - 1}]]
+  set south_row [lrange $middle_engines $north_count end]
+}
 set bus_y [expr {($core_h - $bus_h) * [llength $south_row] / double($middle_count) + $bus_h / 2}]
 
 set gather_x0 [expr {$west_w + $distributor_w}]
-dict set fences distributor [list $west_w 0 $gather_x0 $core_h]
+if {$distributor_place eq "strip"} {
+  dict set fences distributor [list $west_w 0 $gather_x0 $core_h]
+} else {
+  set gap_y0 [expr {$line_h + $halo_y}]
+  set gap_y1 [expr {$north_y - $halo_y}]
+  set gap_w [snap_up [expr {[unit_area distributor] / ($density * ($gap_y1 - $gap_y0))}] $site_w]
+  set gap_x0 [expr {$west_w - $halo_x - $gap_w}]
+  if {$gap_x0 < [lindex [dict get $fences half_divider] 2] + 1.0} {
+    error "floorplan: the distributor does not fit east of the clk_half divider"
+  }
+  dict set fences distributor [list $gap_x0 $gap_y0 [expr {$west_w - $halo_x}] $gap_y1]
+}
 dict set fences gather [list $gather_x0 [expr {$bus_y - $gather_h / 2}] $east_x [expr {$bus_y + $gather_h / 2}]]
 
 foreach row [list $north_row $south_row] y0 [list [expr {$bus_y + $bus_h / 2}] 0] \
@@ -375,9 +420,16 @@ set zones [dict create \
   middle [list [expr {$margin + $west_w}] $margin [expr {$margin + $east_x}] [expr {$margin + $core_h}]] \
   east   [list [expr {$margin + $east_x}] $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]]
 
+set west_units [list in_port line_buffer half_divider]
+set middle_units [concat gather $middle_engines]
+if {$distributor_place eq "strip"} {
+  set middle_units [concat distributor $middle_units]
+} else {
+  lappend west_units distributor
+}
 set zone_units [dict create \
-  west   [list in_port line_buffer half_divider] \
-  middle [concat distributor gather $middle_engines] \
+  west   $west_units \
+  middle $middle_units \
   east   [concat packer out_port quarter_divider out_buffer $east_engines]]
 set macro_halo [dict create \
   west   [expr {8 * ($line_w + 2 * $halo_x) * ($line_h + $halo_y)}] \
