@@ -27,6 +27,8 @@ floorplan_VARS      = $(LIB_VARS) DESIGN_NAME PLACE_SITE CORE_UTILIZATION CORE_A
                       REGION_DENSITY FENCE_DENSITY GATHER_DENSITY SRAM_HOLD_BUFFERS SRAM_CHANNEL_MIN MACRO_ROWS_HALO_X \
                       MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
                       TAP_CELL_NAME HOLD_BUF_CELL SCAN_SWAP_MAP
+# A derivative's own floorplan settings, none in the release
+floorplan_VARS     += $(VARIANT_FLOORPLAN_VARS)
 
 macros_SCRIPT       = flow/macro_place.tcl
 macros_INPUTS       = flow/setup.tcl $(PNR_STEPS) flow/pin_place.tcl $(FLOW_BUILD)/floorplan/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
@@ -231,7 +233,7 @@ CHECK_DEFS = --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
 FLOORPLAN_ROUTED ?=
 
 check-floorplan: $(FLOW_BUILD)/place/fbc.odb
-	$(PYTHON) flow/check_floorplan.py --config flow/config.mk --regions $(FLOW_BUILD)/floorplan/regions.json \
+	$(PYTHON) flow/check_floorplan.py --config flow/config.mk $(if $(FBC_VARIANT),flow/$(FBC_VARIANT).mk) --regions $(FLOW_BUILD)/floorplan/regions.json \
 	  --lefs $(PICTURE_LEFS) $(CHECK_DEFS) $(if $(FLOORPLAN_ROUTED),--routed $(FLOORPLAN_ROUTED))
 
 # The same check on a copy of the placed DEF with one SRAM turned R180 (S)
@@ -243,7 +245,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place/fbc.odb
 	sed -E '0,/fakeram_256x128 \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) (N|FN)/s//fakeram_256x128 + \1 ( \2 \3 ) S/' \
 	  $(FLOW_BUILD)/place/fbc.def > $(CHECK_BAD)/fbc.def
 	@if cmp -s $(FLOW_BUILD)/place/fbc.def $(CHECK_BAD)/fbc.def; then echo "check-floorplan-bad: no macro was turned"; exit 1; fi
-	@$(PYTHON) flow/check_floorplan.py --config flow/config.mk --regions $(FLOW_BUILD)/floorplan/regions.json \
+	@$(PYTHON) flow/check_floorplan.py --config flow/config.mk $(if $(FBC_VARIANT),flow/$(FBC_VARIANT).mk) --regions $(FLOW_BUILD)/floorplan/regions.json \
 	  --lefs $(PICTURE_LEFS) --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
 	  --global $(FLOW_BUILD)/global_place/fbc.def --placed $(CHECK_BAD)/fbc.def \
 	  > $(CHECK_BAD)/check.log 2>&1; status=$$?; cat $(CHECK_BAD)/check.log; \
@@ -500,3 +502,15 @@ eco1-clock-bad: $(ECO1_EDITS) $(FINAL)/stage.txt
 	  if [ $$status -eq 0 ] || ! grep -q 'new registers on another clock' $(ECO1_BUILD)/clock_bad/eco1.log; then \
 	    echo "eco1-clock-bad: the stage did not stop at its clock check"; exit 1; fi; \
 	  echo "eco1-clock-bad: the clock check failed on the moved flop, as it must"
+
+# Trial global route of a placed stage, for judging a floorplan before the
+# clock trees (ROUTE_TRIAL_STAGE: place or cts)
+.PHONY: route-trial
+ROUTE_TRIAL_STAGE ?= place
+
+route-trial: $(FLOW_BUILD)/$(ROUTE_TRIAL_STAGE)/fbc.odb flow/route_trial.tcl
+	@mkdir -p $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)
+	ROUTE_TRIAL_STAGE=$(ROUTE_TRIAL_STAGE) $(PNR) -threads $(NUM_CORES) -exit flow/route_trial.tcl \
+	  > $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)/route_trial.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)/route_trial.log; exit 1; }
+	@grep '^route_trial' $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)/route_trial.log
