@@ -522,7 +522,7 @@ def check_density(settings, cells, layout, placed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="settings files, later ones override")
     parser.add_argument("--regions", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
@@ -532,7 +532,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        settings = read_settings(args.config)
+        settings = {}
+        for path in args.config:
+            settings.update(read_settings(path))
         cells, layers = read_lefs(args.lefs)
         with open(args.regions) as file:
             layout = json.load(file)
@@ -542,7 +544,7 @@ def main():
         for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "SRAM_CHANNEL_MIN",
                     "SCAN_CHAINS", "SCAN_NO_TAIL", "REGION_DENSITY"):
             if key not in settings:
-                raise ValueError(f"{args.config}: no {key}")
+                raise ValueError(f"{' '.join(args.config)}: no {key}")
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2

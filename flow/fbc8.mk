@@ -21,4 +21,24 @@ export ENGINE_ARRANGEMENT  = groups
 # 65.6% with the strip, over the 65% rule.
 export DISTRIBUTOR_PLACE   = west
 
-VARIANT_FLOORPLAN_VARS     = ENGINE_ARRANGEMENT DISTRIBUTOR_PLACE
+# Eight spare rows about the first gather stage, for its 1,024 OR gates
+# (106 um2), which join no unit. With four rows they found no room in the
+# channel and were placed west of it, where 20 to 95 gcell edges overflowed.
+export BUS_FREE_ROWS       = 8
+
+# Free width between facing line buffer macros, 3 um against the release's
+# 4: the 2 um go to the middle engines, which the spare rows took 0.6% from.
+# The channels need 1.9 um for the line buffer's cells and hold buffers.
+export SRAM_CHANNEL_MIN    = 3
+
+VARIANT_FLOORPLAN_VARS     = ENGINE_ARRANGEMENT DISTRIBUTOR_PLACE BUS_FREE_ROWS
+
+# -----------------------------------------------------------------------------
+# Hold account
+# -----------------------------------------------------------------------------
+
+# Release 1.1 kept 3,740 hold cells: 1,006 on the compositor inputs and
+# 1,340 on SRAM inputs, which an eighth engine leaves as they are, and about
+# 1,400 elsewhere, which grow with the engine count to 1,600. The bound is
+# that 3,940 with a fifth more for a new floorplan.
+export HOLD_ACCOUNT_MAX    = 4730

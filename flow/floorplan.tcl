@@ -260,9 +260,11 @@ set port_w   [strip_width out_port $inner_h]
 set packer_w [strip_width packer $inner_h]
 set quarter_w [expr {max(3.0, sqrt([unit_area quarter_divider] / $density))}]
 
-# Central channel: the first gather stage and four spare rows. The row bus
-# repeaters come after the fences are gone, so they need no room here.
-set bus_free [expr {4 * $row_h}]
+# Central channel: the first gather stage and four spare rows, or
+# BUS_FREE_ROWS. The row bus repeaters come after the fences are gone, so
+# they need no room here.
+set bus_rows [expr {[info exists ::env(BUS_FREE_ROWS)] ? $::env(BUS_FREE_ROWS) : 4}]
+set bus_free [expr {$bus_rows * $row_h}]
 
 # The distributor takes a strip west of the channel, or the gap between the
 # line buffer's macro rows, east of the clk_half divider, which leaves its
