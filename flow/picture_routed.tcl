@@ -47,13 +47,30 @@ set palette {
   fill             #8b4513
 }
 
+# Engines past the seventh come after the palette's listed units, so that a
+# block of seven engines keeps its colours.
+set members [unit_members]
+set engines [lsort -dictionary [lsearch -all -inline -regexp [dict keys $members] {^engine[0-9]+$}]]
+set extra_colors {engine7 #a0522d}
+foreach name $engines {
+  if {![dict exists $palette $name]} {
+    if {![dict exists $extra_colors $name]} {
+      error "picture_routed: no colour for $name"
+    }
+    dict set palette $name [dict get $extra_colors $name]
+  }
+}
+
 set modules [dict create]
 foreach {name color} $palette {
+  if {[regexp {^engine[0-9]+$} $name] && $name ni $engines} {
+    continue
+  }
   dict set modules $name [odb::dbModule_create $block $name]
 }
 
 # Logic by unit
-dict for {unit insts} [unit_members] {
+dict for {unit insts} $members {
   foreach inst $insts {
     if {$unit ne "free" || [[$inst getMaster] getType] ne "CORE_SPACER"} {
       [dict get $modules $unit] addInst $inst
@@ -152,7 +169,7 @@ gui::show {
   gui::highlight_net VSS 1
 
   # Fences
-  foreach name {engine0 engine1 engine2 engine3 engine4 engine5 engine6} {
+  foreach name $engines {
     caption {*}[box_center [dict get $fences $name]] $name 14
   }
   caption {*}[box_center [dict get $fences gather]] gather 12
@@ -173,15 +190,15 @@ gui::show {
   }
 
   # Ports
-  caption -1.0  94.8 "in \u2192" 12 white "right center"
-  caption 265.7 94.8 "\u2192 out" 12 white "left center"
+  set die [$block getDieArea]
+  set port_y [expr {round(10.0 * [$die yMax] / double($dbu) / 2) / 10.0}]
+  set out_x [expr {round(10.0 * ([$die xMax] / double($dbu) + 1.0)) / 10.0}]
+  caption -1.0 $port_y "in \u2192" 12 white "right center"
+  caption $out_x $port_y "\u2192 out" 12 white "left center"
 
   # Legend, in data-flow order
-  set legend {
-    in_port line_buffer sram distributor engine0 engine1 engine2 engine3
-    engine4 engine5 engine6 gather packer out_buffer out_port clocks
-    half_divider quarter_divider resets free fill straps
-  }
+  set legend [concat {in_port line_buffer sram distributor} $engines \
+    {gather packer out_buffer out_port clocks half_divider quarter_divider resets free fill straps}]
   set names {
     sram    "SRAM macros"
     free    "no unit"
