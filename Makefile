@@ -93,16 +93,31 @@ flat-check-bad:
 	  echo "flat-check-bad: the check failed on two modules, as it must"
 
 # Release 1.1 first, then ECO 1 on its final database in the ECO's own
-# build folder, each with its own scripts and configuration.
+# build folder, then the derivative fbc8, each with its own scripts and
+# configuration. The derivative's layout is built beside the release's, and
+# the sign-off runs come one at a time.
+FBC8_BUILD_LOG = $(FBC8_BUILD)/build.log
+
 signoff:
-	@$(MAKE) --no-print-directory signoff-build || { echo "signoff: the build failed"; exit 1; }
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
-	if $(MAKE) --no-print-directory eco1 eco1-views; then \
-	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	  signoff run signoff/fbc_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	else echo "signoff: the ECO 1 build failed"; status=1; fi; \
+	@mkdir -p $(FBC8_BUILD)
+	@{ $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(FBC8_BUILD)/build.status; } & \
+	fbc8_job=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-build || { echo "signoff: the build failed"; status=1; }; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
+	  if $(MAKE) --no-print-directory eco1 eco1-views; then \
+	    $(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	    signoff run signoff/fbc_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	  else echo "signoff: the ECO 1 build failed"; status=1; fi; \
+	fi; \
+	wait $$fbc8_job; \
+	tail -n 5 $(FBC8_BUILD_LOG); \
+	if [ "$$(cat $(FBC8_BUILD)/build.status)" = 0 ]; then \
+	  $(MAKE) --no-print-directory fbc8-own-checks || status=1; \
+	  signoff run signoff/fbc8.toml $(SIGNOFF_ARGS) || status=1; \
+	else echo "signoff: the fbc8 build failed, see $(FBC8_BUILD_LOG)"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run missed"; fi; \
 	exit $$status
 
@@ -325,3 +340,48 @@ fbc8-route-gate-bad:
 	  > $(FBC8_BUILD)/flow/route_bad/gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(FBC8_BUILD)/flow/route_bad/gate.log; \
 	  if [ $$status -ne 1 ]; then echo "fbc8-route-gate-bad: the gate ended $$status, not 1"; exit 1; fi; \
 	  echo "fbc8-route-gate-bad: the gate failed on a negative hold slack, as it must"
+
+# Own scripts of the release on the derivative's netlist and layout: the
+# simulations in its copy on its RTL and bench, the rest on its stages.
+.PHONY: fbc8-own-checks fbc8-sim-scan-final fbc8-check-layout fbc8-flat-check-final fbc8-equiv-final fbc8-signoff \
+        fbc8-build
+
+FBC8_OWN_DIR    = $(FBC8_BUILD)/own
+FBC8_OWN_CHECKS = fbc8-sim-scan-final fbc8-sim-reset4 fbc8-sim-divider fbc8-checks fbc8-check-layout fbc8-hold-account \
+                  fbc8-hold-account-bad fbc8-flat-check-final fbc8-route-gate fbc8-route-gate-bad fbc8-equiv-final
+
+fbc8-sim-scan-final:
+	$(MAKE) --no-print-directory fbc8-sim-scan FBC8_ARGS="SCAN_NETLIST=$(FBC8_ABS)/flow/final/fbc.v \
+	  SCAN_REFERENCE=$(FBC8_ABS)/flow/place/fbc.v SCAN_STITCH=$(FBC8_ABS)/flow/scan_stitch/chains.txt"
+
+fbc8-check-layout:
+	$(MAKE) --no-print-directory fbc8-check-floorplan FBC8_ARGS="FLOORPLAN_ROUTED=$(FBC8_ABS)/flow/final/fbc.def"
+
+fbc8-flat-check-final:
+	$(MAKE) --no-print-directory flat-check FINAL=$(FBC8_FINAL)
+
+fbc8-equiv-final:
+	$(MAKE) --no-print-directory fbc8-equiv-place FBC8_ARGS="EQUIV_STAGE=final"
+
+fbc8-own-checks:
+	@mkdir -p $(FBC8_OWN_DIR)
+	@failed=""; \
+	for target in $(FBC8_OWN_CHECKS); do \
+	  echo "=== $$target"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target > $(FBC8_OWN_DIR)/$$target.log 2>&1; status=$$?; \
+	  tail -n 12 $(FBC8_OWN_DIR)/$$target.log; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$target"; verdict=FAIL; else verdict=PASS; fi; \
+	  echo "=== $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fbc8 own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "fbc8 own checks: all pass"
+
+# Layout, views and picture of the derivative
+fbc8-build:
+	$(MAKE) --no-print-directory fbc8-final
+	$(MAKE) --no-print-directory fbc8-views
+	$(MAKE) --no-print-directory fbc8-layout-picture-routed
+
+fbc8-signoff:
+	signoff run signoff/fbc8.toml $(SIGNOFF_ARGS)

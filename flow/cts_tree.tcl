@@ -113,6 +113,33 @@ dict for {clock mux} $divided_mux {
   set count [swap_tree_flavor [[$mux findITerm Y] getNet] $::env(CTS_DIVIDED_FLAVOR)]
   puts "cts: $count buffers of the $clock tree now $::env(CTS_DIVIDED_FLAVOR)"
 }
+if {[info exists ::env(CTS_CORE_FLAVOR)]} {
+  set count [swap_tree_flavor $core_net $::env(CTS_CORE_FLAVOR)]
+  puts "cts: $count buffers of the clk_core tree now $::env(CTS_CORE_FLAVOR)"
+}
+
+# The builder buffers the long wire from the clk_core port to the core mux,
+# and may leave that buffer far along the edge. With CTS_PORT_BUFFER_NEAR
+# it goes beside the port, so that its strong output drives the long way.
+if {[info exists ::env(CTS_PORT_BUFFER_NEAR)] && $::env(CTS_PORT_BUFFER_NEAR)} {
+  set port_net [[$core_mux findITerm A1] getNet]
+  set driver [net_driver $port_net]
+  if {$driver ne "NULL" && ![string match *dbBTerm* $driver]} {
+    set buffer [$driver getInst]
+    set pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+    set pin_box [$pin getBBox]
+    set core_box [$block getCoreArea]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {min([$pin_box yMin], [$core_box yMax] - [[$buffer getMaster] getHeight])}]
+    lassign [$buffer getLocation] bx by
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    detailed_placement {*}$detail_place_args
+    lassign [$buffer getLocation] nx ny
+    puts [format "cts: port buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f)" [$buffer getName] \
+      [microns $bx] [microns $by] [microns $nx] [microns $ny]]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Divider taps

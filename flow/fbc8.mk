@@ -42,3 +42,20 @@ VARIANT_FLOORPLAN_VARS     = ENGINE_ARRANGEMENT DISTRIBUTOR_PLACE BUS_FREE_ROWS
 # 1,400 elsewhere, which grow with the engine count to 1,600. The bound is
 # that 3,940 with a fifth more for a new floorplan.
 export HOLD_ACCOUNT_MAX    = 4730
+
+# -----------------------------------------------------------------------------
+# Sign-off clock trees
+# -----------------------------------------------------------------------------
+
+# The clk_core tree of 30,578 sinks came out at 393.5 to 407.1 ps in LVT
+# (run fbc8-r1), over its 350 to 380 ps window, and the divided trees late
+# with it. SLVT buffers speed it up, and the delay buffers then hold it in
+# its window.
+export CTS_CORE_FLAVOR     = SL
+
+# The builder left the clk_core port's buffer 30 um west of the port, which
+# put 36 um more wire ahead of the core mux than in the release (mux input
+# at 59.4 against 42.4 ps). It goes beside the port.
+export CTS_PORT_BUFFER_NEAR = 1
+
+VARIANT_CTS_VARS           = CTS_CORE_FLAVOR CTS_PORT_BUFFER_NEAR

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# landing.sh  Landing checks of the release and ECO 1
+# landing.sh  Landing checks of the release, ECO 1 and fbc8
 # =============================================================================
 
 set -u
@@ -39,6 +39,37 @@ eco1_signoff_step() {
   step "$name" bash -c 'signoff run signoff/fbc_eco1.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
+fbc8_signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff run signoff/fbc8.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+}
+
+# A step that runs beside the others: it starts here and is judged by
+# join_step, with its own time
+start_step() {
+  local name=$1
+  shift
+  ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+  eval "job_${name//-/_}=$!"
+}
+
+join_step() {
+  local name=$1
+  local job
+  eval "job=\$job_${name//-/_}"
+  wait "$job"
+  read -r status seconds < "$out/$name.status"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($seconds s, beside the steps above)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  ($seconds s, beside the steps above), last lines of $out/$name.log:"
+    tail -n 20 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
 # Model and cases
 step model-check python3 model/check_model.py --quick
 
@@ -47,6 +78,15 @@ step lock signoff lock
 signoff_step bench --only lock,design,bench --out build/signoff/landing-bench
 signoff_step coverage --only coverage --out build/signoff/landing-coverage
 signoff_step mutants --only mutants --out build/signoff/landing-mutants
+
+# Derivative fbc8: its tree, the tree step's failure on a patch that
+# touches the bench, its lock, design and bench, and its synthesis. Its
+# layout then runs beside the release's, each on its own pinned threads.
+step fbc8-tree make fbc8-tree
+step fbc8-patch-scope-bad make fbc8-patch-scope-bad
+fbc8_signoff_step fbc8-bench --only lock,design,bench --out build/signoff/landing-fbc8-bench
+step fbc8-synth make fbc8-synth
+start_step fbc8-layout make fbc8-final
 
 # Layout at full size
 step synth make synth
@@ -70,13 +110,17 @@ step hold-account-bad make hold-account-bad
 step floorplan-check-routed make check-floorplan FLOORPLAN_ROUTED=build/flow/final/fbc.def
 signoff_step early --early build/flow/final/fbc.def --out build/signoff/landing-early
 
-# ECO 1: the patched copy's lock, design and bench, its cones, and the
-# stage's clock check on a flop moved to another gate. The whole stage and
-# its checks stay in make signoff (README, section on CI).
+# ECO 1: the patched copy's lock, design and bench. The cones, the stage's
+# clock check on a moved flop, the stage itself and its checks stay in make
+# signoff (README, section on CI).
 step eco1-tree make eco1-tree
 eco1_signoff_step eco1-bench --only lock,design,bench --out build/signoff/landing-eco1-bench
-step eco1-cones make eco1-cones
-step eco1-clock-bad make eco1-clock-bad
+
+# The derivative's layout to its final stage, its routed-stage gate and the
+# early sign-off on its final layout
+join_step fbc8-layout
+step fbc8-route-gate make fbc8-route-gate
+fbc8_signoff_step fbc8-early --early build/fbc8/flow/final/fbc.def --out build/signoff/landing-fbc8-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
