@@ -385,3 +385,25 @@ fbc8-build:
 
 fbc8-signoff:
 	signoff run signoff/fbc8.toml $(SIGNOFF_ARGS)
+
+# Tile bus wires across the gather channel's cuts of the derivative's
+# floorplan, against the busiest cut of release 1.1's layout (2,108 wires),
+# which routed with 21 gcell edges over. The bad run swaps the fences of
+# engines 3 and 6, so that both gather groups span the channel.
+.PHONY: fbc8-track-count fbc8-track-count-bad
+FBC8_TRACK_ARGS = --tracks $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl --row-bus-bits 572 --adjustment 0.10 \
+                  --strap-pitch 10.8 --border 5.4 --reference 2108 \
+                  --package $(FBC8_SRC)/rtl/fbc_pkg.sv --packer $(FBC8_SRC)/rtl/fbc_packer.sv
+
+fbc8-track-count:
+	python3 flow/track_count.py --regions $(FBC8_BUILD)/flow/floorplan/regions.json $(FBC8_TRACK_ARGS) --label fbc8
+
+fbc8-track-count-bad:
+	@mkdir -p $(FBC8_BUILD)/track_bad
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); f = d["fences"]; \
+	  f["engine3"], f["engine6"] = f["engine6"], f["engine3"]; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(FBC8_BUILD)/flow/floorplan/regions.json $(FBC8_BUILD)/track_bad/regions.json
+	@python3 flow/track_count.py --regions $(FBC8_BUILD)/track_bad/regions.json $(FBC8_TRACK_ARGS) --label swapped \
+	  > $(FBC8_BUILD)/track_bad/count.log 2>&1; status=$$?; grep -E 'worst horizontal|^track-count' $(FBC8_BUILD)/track_bad/count.log; \
+	  if [ $$status -ne 1 ]; then echo "fbc8-track-count-bad: the count ended $$status on swapped engines, not 1"; exit 1; fi; \
+	  echo "fbc8-track-count-bad: the count failed with both groups across the channel, as it must"

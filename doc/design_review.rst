@@ -365,3 +365,71 @@ and rows E12 and E13 came from the ECO stage's own trial runs.
        registers. The latest ``clk_core`` sink is then at 379.1 ps.
      - ``make eco1`` (the stage's clock latency report) and ``make
        eco1-checks``
+
+5 Cases of the derivative fbc8
+==============================
+
+The eight-engine derivative of release 2.0 was reviewed from its plan, the
+requirements, the locked limits and the released RTL, bench, ECO 1 patch,
+flow scripts and CI script, before its tree was built. The rows below are
+its findings, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 32 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - Every routed release layout left 3 to 24 gcell edges one track over
+       beside the gather channel. At eight engines the tile wires into the
+       first gather stage rise from 3,584 to 4,096 and the core grows by
+       only about 7 x 5 um, and one pending key would cover the release
+       and the derivative alike.
+     - The wires across each cut of the channel were counted per layer
+       before the first placement (``flow/track_count.py``). In the
+       release's arrangement both gather groups span the whole channel and
+       the busiest cut needs 2,620 wires, against 2,108 in the release.
+       Placed by gather group, each group's four engines hold two
+       neighbouring columns or the last column and the east pair, and the
+       count falls to the release's 2,108. The gather OR gates get spare
+       rows in the channel, and the distributor moves between the line
+       buffer's macro rows to keep the fences under 65%. The derivative's
+       gate names its items ``fbc8-flow-*``.
+     - The derivative's routed-stage gate and its global route overflow,
+       and the three floorplan attempts in ``runs/fbc8.rst``
+   * - D2
+     - medium
+     - CI takes 25 minutes for the release and 31 with ECO 1, and a second
+       bench, an 82,000-cell synthesis and an early sign-off would push it
+       past its 30-minute aim.
+     - The derivative's layout runs beside the release's at a pinned
+       thread count each, and the ECO 1 cones and clock fault run move to
+       ``make signoff``.
+     - The timed clean CI run in the README
+   * - D3
+     - medium
+     - The ECO 1 bench change lived only in an unlocked patch, and the lock
+       compares root copies, so an edit of the patch or of the copy step
+       would change the bench that measures the rate and latency goals
+       unseen.
+     - ``eco/eco1.patch`` is locked. The tree step fails before it copies
+       anything when the derivative's patch touches any file but the
+       package, or any line but the one that sets ``ENGINES``.
+     - The lock check of ``signoff/fbc8.toml`` and ``make
+       fbc8-patch-scope-bad`` (a patch that widens the bench's latency
+       limit fails the tree step)
+   * - D4
+     - low
+     - The lock's ``signoff/fbc8.limits.toml`` was missing from the
+       project, ``runs/signoff.csv`` had no fbc8 rows, so record would
+       fail, and the picture script named engine0 to engine6 only.
+     - The lock was copied in the job's first commit, fbc8 is signed off
+       once with ``--record``, and the picture script takes its engines from
+       the database.
+     - CI's lock step, the record check of ``signoff/fbc8.toml`` and the
+       derivative's routed picture

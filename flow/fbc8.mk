@@ -13,7 +13,7 @@
 # middle region and engines 4 to 7 the east column and the east pair, so
 # that each group's tile wires meet in one stretch of the channel. In the
 # release's arrangement by size, both groups span the whole channel and its
-# busiest cut needs 3,644 wires against 2,108 (track count, runs/fbc8.rst).
+# busiest cut needs 2,620 wires against 2,108 (make fbc8-track-count).
 export ENGINE_ARRANGEMENT  = groups
 
 # The distributor goes into the gap between the line buffer's macro rows,

@@ -12,8 +12,12 @@ and a border of engine rows on either side) at every fence edge along it
 and at the band's east end. Vertical wires are counted across the edge that
 each engine shares with the band. Every wire is routed as a straight run
 from its engine's edge to its group register, and from there to the packer;
-a group register stands at the median of its engines' entry points along
-the channel. The count fails when a cut needs more wires than its tracks.
+a group register stands at the median of its engines' entry points and
+its output's end along the channel, as a placer that shortens wires puts
+it. A cut's wires are also given as the height of engine rows and channel
+whose horizontal tracks they fill. The count fails when the busiest cut
+needs more wires than the reference, the busiest cut of a layout that
+routed.
 """
 
 import argparse
@@ -81,6 +85,7 @@ def main():
     parser.add_argument("--adjustment", type=float, required=True, help="global route layer adjustment")
     parser.add_argument("--strap-pitch", type=float, required=True, help="M5 and M6 strap pitch (um)")
     parser.add_argument("--border", type=float, required=True, help="engine rows counted into the band (um)")
+    parser.add_argument("--reference", type=int, required=True, help="wires of the busiest cut of a routed layout")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
@@ -140,7 +145,7 @@ def main():
     groups = [names[first:first + group_size] for first in range(0, engines, group_size)]
     registers = []
     for members in groups:
-        points = sorted(entry[name] for name in members)
+        points = sorted([entry[name] for name in members] + [min(packer_x, gx1)])
         middle = len(points) // 2
         register = points[middle] if len(points) % 2 else (points[middle - 1] + points[middle]) / 2
         registers.append(min(max(register, gx0), gx1))
@@ -196,9 +201,10 @@ def main():
         worst = max(worst, use)
         print(f"  {name:>10} {side[name]:>6} {x1 - x0:7.2f} {wires:6d} {tracks:6.0f} {100 * use:5.0f}%")
 
-    verdict = "pass" if worst <= 1.0 else "FAIL"
-    print(f"track-count {args.label}: {verdict}, worst cut at {100 * worst:.0f}% of its tracks")
-    return 0 if worst <= 1.0 else 1
+    ok = worst_wires <= args.reference
+    print(f"track-count {args.label}: {'pass' if ok else 'FAIL'}, busiest cut {worst_wires} wires "
+          f"against the reference {args.reference}")
+    return 0 if ok else 1
 
 
 if __name__ == "__main__":

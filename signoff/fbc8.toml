@@ -24,3 +24,34 @@ gds   = "build/fbc8/flow/final/fbc.gds"
 [[goal]]
 figure = "die_area_um2"
 max    = 52750
+
+# The ECO stage repairs setup to 40 ps, and the flow read +41.7 ps after it
+# (run fbc8-r2). Sign-off's extraction read the release 5 to 6 ps better
+# than the flow, so 35 ps holds with room.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.035
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.035
+
+# Hold repair pads nothing beyond its 7.5 ps aim, and the flow read +3.9 ps
+# in both modes after the ECO stage (run fbc8-r2). Sign-off's extraction
+# read hold up to 2.1 ps lower on the release, so at least 1 ps must stay.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.001
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.001
+
+# Power of the bench workload: the first layout (run fbc8-r1) read
+# 78.5 mW, 30.0 mW in the cells, 16.5 mW in the SRAMs by their Liberty and
+# 32 mW that the limits give the macros. Release 1.1 read 75.8 mW, 27.2 mW
+# in its cells; one engine more and the full rate add 2.8 mW. The goal
+# leaves 1 mW for the later layout's own changes.
+[[goal]]
+figure = "power_mw"
+max    = 79.5
