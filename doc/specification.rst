@@ -582,3 +582,96 @@ clk_half and clk_quarter, registers and SRAMs    370 to 410 ps
 Each divider is tapped from the ``clk_core`` trunk ahead of the ``clk_core``
 tree, outside its balancing, and its output mux drives its own tree. SRAM
 clock pins hang on their domain's register tree.
+
+13 Derivative fbc8
+==================
+
+The derivative ``fbc8`` is the block of release 1.2 at ``ENGINES = 8``, for a
+product whose second output needs one pixel per engine per core cycle: 8.89
+Gpixel/s at 1.11 GHz, a 1,024 x 4 band in 512 core cycles. Its RTL and bench
+are those of release 1.1 with the ECO 1 patch and then the derivative's own
+patch, which sets ``ENGINES = 8`` in the package and nothing else, built in
+``build/fbc8``. Level, clocks, modes, ports, pins and scan chains are those of
+the release, and every target of the earlier sections holds for it unless
+this section gives another value.
+
+13.1 Rate and latency
+---------------------
+
+At eight engines the line buffer delivers exactly as many pixels as the
+engines take, so neither the distributor nor an engine may leave a slot idle
+at a band or pair boundary. The bench measures the figures below on every
+run of the derivative, and each must be the same on every run.
+
+============================== ========= ===============
+Figure                         Limit     Bench
+============================== ========= ===============
+Engines                        8         8
+Rate per engine                1.11      1.111 Gpixel/s
+Rate of the block              8.88      8.889 Gpixel/s
+Band latency at P = 64         204       161 cycles
+============================== ========= ===============
+
+The latency is counted in ``clk_quarter`` cycles as in section 10, and its
+limit is ``76 + 1024 / 8``. The output credit limit is ``25 + 6 x 8 - 28 = 45``
+tiles, exactly the full-rate peak plus 2.
+
+13.2 Outline
+------------
+
+Synthesis of the derivative gives 82,269 cells, 34,469 of them registers.
+After the scan swap the standard cells take 15,132.3 um2 and the twelve
+macros 17,460.2 um2. At 63% the core is 51,739 um2, which at 1.4:1 gives a
+core of 269.136 x 192.240 um inside a die of 271.296 x 194.400 um
+(52,739.9 um2). The outline goal of its sign-off configuration is a die of
+at most 52,750 um2.
+
+13.3 Floorplan
+--------------
+
+The packer's first gather stage ORs the tiles of four engines into one
+register for each group, engines 0 to 3 and engines 4 to 7. The engines are
+therefore placed by group, so that each group's tile wires meet within one
+stretch of the channel. Engines 0 to 3 take the two west columns of the
+middle region, north and south of the channel, and engines 4 to 7 its east
+column and the east pair. The busiest cut of the channel then carries 2,108
+wires, as in release 1.1, against 2,620 with the release's arrangement of
+the engines by size (``make fbc8-track-count``).
+
+The regions are listed below in die coordinates.
+
+========= ================== ======================================================
+Region    x (um)             Contents
+========= ================== ======================================================
+West      1.1 to 85.9        input registers along the west edge, the line buffer as
+                             two rows of four macros with 3 um channels, the clk_half
+                             divider, and the distributor between the macro rows
+Middle    85.9 to 183.8      first gather stage in the channel with eight spare rows,
+                             engines 0, 2 and 4 north of it, engines 1, 3 and 5 south
+East      183.8 to 270.2     output buffer pairs in the north-east and south-east
+                             corners, engines 7 (north) and 6 (south), packer, output
+                             port with the output buffer's registers, clk_quarter
+                             divider
+========= ================== ======================================================
+
+The distributor leaves the 2.9 um strip that it takes in the release to the
+middle engines, and the line buffer's channels give up 1 um each. The eight
+spare rows about the gather stage hold its 1,024 OR gates, which join no
+unit. Each engine's fence is sized to 64.0%, and the worst region after
+global placement is at 63.9%, against the 65% rule. Pins, macro
+orientations, the power grid and the routing layers are those of section 11.
+
+13.4 Clocks and timing
+----------------------
+
+The ``clk_core`` tree has 30,578 sinks against 26,939 in the release, and
+its buffers are SLVT, as those of the divided trees are, with a delay buffer
+at its root to hold it in its window. The buffer that the tree builder adds
+on the ``clk_core`` port's wire stands beside the port. The windows,
+ceilings and timing budgets are those of section 12, and the
+reconstruct-predict loop keeps its two core cycles.
+
+SRAM inputs under 30 ps of hold at FF get a delay cell ahead of hold repair
+in the ECO stage, against 20 ps in the release. Sign-off times the SRAM
+clock pins up to 8.4 ps later than the flow's extraction, and with the
+release's margin one output buffer input read -2.6 ps of hold at FF.

@@ -58,4 +58,29 @@ export CTS_CORE_FLAVOR     = SL
 # at 59.4 against 42.4 ps). It goes beside the port.
 export CTS_PORT_BUFFER_NEAR = 1
 
-VARIANT_CTS_VARS           = CTS_CORE_FLAVOR CTS_PORT_BUFFER_NEAR
+# Each divider's tap is about 100 um long (94 in the release), and sign-off
+# read 79.0 ps of slew at TT on the clk_quarter divider's clock pins, over
+# the 60 ps limit (run fbc8-r2). Taps get a second repeater half way along.
+# A single repeater half way, with the mux driving the first half, put the
+# mux output 29 ps later and every tree with it (run fbc8-r6).
+export CTS_TAP_SEGMENT     = 60
+
+# The clk_half divider's output flop headed a scan chain, so sign-off timed
+# scan_in[1] against its clock, 227 ps ahead of the other port registers'
+# mean, against the 45 ps port skew limit (run fbc8-r2). No chain starts on
+# a divider flop.
+export SCAN_NO_HEAD        = u_clocks/u_divider_
+
+VARIANT_CTS_VARS           = CTS_CORE_FLAVOR CTS_PORT_BUFFER_NEAR SCAN_NO_HEAD
+
+# -----------------------------------------------------------------------------
+# ECO stage
+# -----------------------------------------------------------------------------
+
+# SRAM inputs under 30 ps of hold at FF get a delay cell ahead of hold
+# repair, against 20 ps in the release. Sign-off read the clock pin of
+# output buffer set 0 bank 1 8.4 ps later than the flow's extraction, and its
+# input wd_in[78] at -2.6 ps of hold against the flow's +6.1 (run fbc8-r2).
+# A second pass after the repair, at 12 ps, found no pin under it on the
+# repair's own estimate (run fbc8-r4).
+export ECO_SRAM_HOLD_MARGIN = 30

@@ -51,7 +51,7 @@ set palette {
 # block of seven engines keeps its colours.
 set members [unit_members]
 set engines [lsort -dictionary [lsearch -all -inline -regexp [dict keys $members] {^engine[0-9]+$}]]
-set extra_colors {engine7 #a0522d}
+set extra_colors {engine7 #483d8b}
 foreach name $engines {
   if {![dict exists $palette $name]} {
     if {![dict exists $extra_colors $name]} {

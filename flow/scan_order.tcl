@@ -200,6 +200,20 @@ proc scan_reorder {flops} {
     set order [lreplace $order $index $index]
     lappend order $tail
   }
+
+  # With SCAN_NO_HEAD, no chain starts on a matching flop either, since the
+  # scan_in port's budget counts from the head's clock.
+  if {[info exists ::env(SCAN_NO_HEAD)]} {
+    for {set index 0} {$index < $last} {incr index} {
+      if {![regexp $::env(SCAN_NO_HEAD) [string map {\\ {}} [[lindex $order $index] getName]]]} {
+        break
+      }
+    }
+    if {$index != 0} {
+      set head [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] 0 $head]
+    }
+  }
   return $order
 }
 

@@ -47,11 +47,11 @@ min    = 0.001
 figure = "hold_slack_shift_FF_ns"
 min    = 0.001
 
-# Power of the bench workload: the first layout (run fbc8-r1) read
-# 78.5 mW, 30.0 mW in the cells, 16.5 mW in the SRAMs by their Liberty and
-# 32 mW that the limits give the macros. Release 1.1 read 75.8 mW, 27.2 mW
-# in its cells; one engine more and the full rate add 2.8 mW. The goal
-# leaves 1 mW for the later layout's own changes.
+# Power of the bench workload: the layout of run fbc8-r2 read 78.97 mW at
+# sign-off, against release 1.1's 75.82 mW, for one engine more and the
+# full rate. The final layout (run fbc8-r7) adds 803 delay cells ahead of
+# SRAM inputs and two tap repeaters, and the goal leaves 1 mW over run
+# fbc8-r2 for them.
 [[goal]]
 figure = "power_mw"
-max    = 79.5
+max    = 80.0

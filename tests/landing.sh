@@ -45,39 +45,63 @@ fbc8_signoff_step() {
   step "$name" bash -c 'signoff run signoff/fbc8.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
 }
 
-# A step that runs beside the others: it starts here and is judged by
-# join_step, with its own time
-start_step() {
-  local name=$1
+# Steps that run beside the others, in order, each with its own log and
+# time. start_steps takes NAME COMMAND pairs, the command as one string, and
+# a step that follows a failed one is not run and counts as failed.
+start_steps() {
+  local chain=$1
   shift
-  ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
-  eval "job_${name//-/_}=$!"
+  (
+    local broken=0
+    while [ $# -ge 2 ]; do
+      local name=$1 command=$2
+      shift 2
+      if [ "$broken" -ne 0 ]; then
+        echo "not run: an earlier step of the chain failed" > "$out/$name.log"
+        echo "1 0" > "$out/$name.status"
+        continue
+      fi
+      local start=$SECONDS
+      bash -c "$command" > "$out/$name.log" 2>&1
+      local status=$?
+      echo "$status $((SECONDS - start))" > "$out/$name.status"
+      [ "$status" -eq 0 ] || broken=1
+    done
+  ) &
+  eval "chain_${chain//-/_}=$!"
 }
 
-join_step() {
-  local name=$1
+join_steps() {
+  local chain=$1
+  shift
   local job
-  eval "job=\$job_${name//-/_}"
+  eval "job=\$chain_${chain//-/_}"
   wait "$job"
-  read -r status seconds < "$out/$name.status"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS  $name  ($seconds s, beside the steps above)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL  $name  ($seconds s, beside the steps above), last lines of $out/$name.log:"
-    tail -n 20 "$out/$name.log" | sed 's/^/      /'
-  fi
+  local name status seconds
+  for name in "$@"; do
+    if ! read -r status seconds < "$out/$name.status"; then
+      status=1
+      seconds=0
+    fi
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name  ($seconds s, beside the steps above)"
+    else
+      failed=$((failed + 1))
+      echo "FAIL  $name  ($seconds s, beside the steps above), last lines of $out/$name.log:"
+      tail -n 20 "$out/$name.log" | sed 's/^/      /'
+    fi
+  done
 }
 
 # Model and cases
 step model-check python3 model/check_model.py --quick
 
-# Lock, design, bench, coverage and mutants
+# Lock, design, bench and coverage, and the mutants beside the rest
 step lock signoff lock
 signoff_step bench --only lock,design,bench --out build/signoff/landing-bench
 signoff_step coverage --only coverage --out build/signoff/landing-coverage
-signoff_step mutants --only mutants --out build/signoff/landing-mutants
+start_steps mutants mutants 'signoff run signoff/fbc.toml --only mutants --out build/signoff/landing-mutants | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 
 # Derivative fbc8: its tree, the tree step's failure on a patch that
 # touches the bench, its lock, design and bench, and its synthesis. Its
@@ -86,7 +110,10 @@ step fbc8-tree make fbc8-tree
 step fbc8-patch-scope-bad make fbc8-patch-scope-bad
 fbc8_signoff_step fbc8-bench --only lock,design,bench --out build/signoff/landing-fbc8-bench
 step fbc8-synth make fbc8-synth
-start_step fbc8-layout make fbc8-final
+start_steps fbc8 \
+  fbc8-layout 'make fbc8-final' \
+  fbc8-route-gate 'make fbc8-route-gate' \
+  fbc8-early 'signoff run signoff/fbc8.toml --early build/fbc8/flow/final/fbc.def --out build/signoff/landing-fbc8-early | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 
 # Layout at full size
 step synth make synth
@@ -116,11 +143,10 @@ signoff_step early --early build/flow/final/fbc.def --out build/signoff/landing-
 step eco1-tree make eco1-tree
 eco1_signoff_step eco1-bench --only lock,design,bench --out build/signoff/landing-eco1-bench
 
-# The derivative's layout to its final stage, its routed-stage gate and the
-# early sign-off on its final layout
-join_step fbc8-layout
-step fbc8-route-gate make fbc8-route-gate
-fbc8_signoff_step fbc8-early --early build/fbc8/flow/final/fbc.def --out build/signoff/landing-fbc8-early
+# The release's mutants, and the derivative's layout to its final stage,
+# its routed-stage gate and the early sign-off on its final layout
+join_steps mutants mutants
+join_steps fbc8 fbc8-layout fbc8-route-gate fbc8-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
