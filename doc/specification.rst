@@ -667,9 +667,13 @@ orientations, the power grid and the routing layers are those of section 11.
 The ``clk_core`` tree has 30,578 sinks against 26,939 in the release, and
 its buffers are SLVT, as those of the divided trees are, with a delay buffer
 at its root to hold it in its window. The buffer that the tree builder adds
-on the ``clk_core`` port's wire stands beside the port. The windows,
-ceilings and timing budgets are those of section 12, and the
-reconstruct-predict loop keeps its two core cycles.
+on the ``clk_core`` port's wire stands beside the port. Each divider's tap
+is about 100 um long, and it has a second repeater half way along, so that
+the slew at the divider's clock pins stays under 60 ps at TT. No scan chain
+starts on a divider flop, because a chain's head is a port register of
+``scan_in`` and the dividers are clocked from their taps, ahead of the
+``clk_core`` tree. The windows, ceilings and timing budgets are those of
+section 12, and the reconstruct-predict loop keeps its two core cycles.
 
 SRAM inputs under 30 ps of hold at FF get a delay cell ahead of hold repair
 in the ECO stage, against 20 ps in the release. Sign-off times the SRAM

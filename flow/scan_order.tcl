@@ -138,7 +138,7 @@ proc scan_walk {flops x y} {
   return $order
 }
 
-# The head stays, and so does the set of flops. Each leaf's flops follow
+# The head stays, unless SCAN_NO_HEAD moves it, and so does the set of flops. Each leaf's flops follow
 # each other by nearest neighbour, and the leaves by nearest centroid. The
 # divider flops keep their order, because a divider's output flop drives its
 # clock mux from the same net as its next scan input, where hold repair
@@ -301,6 +301,13 @@ proc reorder_scan_chains {count} {
     $tail disconnect
     foreach cell $cells {
       incr swept [scan_sweep $cell]
+    }
+    # A new head takes over the old head's scan input.
+    set head [lindex $flops 0]
+    if {[lindex $order 0] ne $head} {
+      set scan_in [[$head findITerm SI] getNet]
+      [$head findITerm SI] disconnect
+      [[lindex $order 0] findITerm SI] connect $scan_in
     }
     for {set position 1} {$position < [llength $order]} {incr position} {
       [[lindex $order $position] findITerm SI] connect [scan_qn_net [lindex $order [expr {$position - 1}]]]
