@@ -3,7 +3,7 @@
 # =============================================================================
 
 STAGE_TREE    ?= $(abspath $(BUILD)/fbc8/src)
-STAGE_OUT     ?= /var/cache/fbc-probe8/stage_reset
+STAGE_OUT     ?= $(abspath $(BUILD)/probe/stage_reset)
 STAGE_COPY     = $(STAGE_OUT)/tree
 STAGE_SOURCE  ?= $(CURDIR)/tests/probes/stage_reset
 STAGE_TRACE   ?= $(CURDIR)/tests/probes/band_last/fbc_port_trace.sv
