@@ -400,8 +400,11 @@ its findings, each with the test or run that covers it.
        rows in the channel, and the distributor moves between the line
        buffer's macro rows to keep the fences under 65%. The derivative's
        gate names its items ``fbc8-flow-*``.
-     - The derivative's routed-stage gate and its global route overflow,
-       and the three floorplan attempts in ``runs/fbc8.rst``
+     - The derivative's routed-stage gate: 1 gcell edge over at the first
+       global route and 3 after repair in run fbc8-r8, against 21 in
+       release 1.1, open under its own row ``fbc8-flow-route_overflow``
+       after three floorplan attempts (20, 95 and 3 edges at a trial global
+       route, ``runs/fbc8.rst``)
    * - D2
      - medium
      - CI takes 25 minutes for the release and 31 with ECO 1, and a second

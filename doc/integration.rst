@@ -479,3 +479,65 @@ The two surviving mutants are the inverted row-3 compare of an engine's
 band-last tag and the packer's choose step inverted as the load condition of
 ``send_a`` and ``send_b``. The global route overflow is the one open item of
 the project's routed-stage gate (``signoff/pending``).
+
+10 Derivative fbc8
+==================
+
+The derivative ``fbc8`` is the block of release 1.2 at eight engines, 8.89
+Gpixel/s at 1.11 GHz, built from the commit named in the README's section
+on release 2.0 and signed off by its own configuration,
+``signoff/fbc8.toml``. Clocks, reset, sync, port timing, shift mode and the
+port list are those of sections 2 to 5, with the latency of 161
+``clk_quarter`` cycles at P = 64. Its figures are listed below.
+
+============================== ==========================================================
+Item                           fbc8
+============================== ==========================================================
+Die                            271.296 x 194.400 um (52,739.9 um2), origin at the lower left
+Core                           (1.080, 1.080) to (270.216, 193.320) um
+Cells                          96,103 without fill, 1,057 of them delay cells at SRAM inputs
+Power, bench workload, TT      78.98 mW (sign-off), 48.52 mW of it in the SRAMs
+Static IR drop                 1.87%, 13.1 mV (sign-off)
+Supply pins                    M7 straps, ``VSS`` 13 from x = 2.080 to 261.280 um, ``VDD``
+                               12 from 12.880 to 250.480 um, 21.6 um pitch, 0.544 um wide
+============================== ==========================================================
+
+The pins stand on the release's edges and layers, as listed below. The
+west and north pins keep their positions, and the east pins their first
+position and pitch, over the taller die.
+
+====== ===== ===== ============ ============= =================== ==============
+Edge   Layer Pins  First        Last          Span (um)           Pitch (um)
+====== ===== ===== ============ ============= =================== ==============
+west   M4    258   in_data[0]   in_data[511]  1.260 to 193.116    0.720 or 0.768
+west   M6    257   in_data[1]   in_data[510]  1.616 to 192.784    0.704 or 0.768
+north  M5    38    scan_in[15]  scan_out[15]  110.220 to 150.204  1.056 or 1.104
+east   M4    258   out_data[0]  out_data[511] 49.068 to 145.356   0.336 or 0.384
+east   M6    257   out_data[1]  out_data[510] 49.232 to 145.168   0.320 or 0.384
+====== ===== ===== ============ ============= =================== ==============
+
+The twelve SRAM macros are those of section 7, placed as listed below.
+
+======================================== ================ ======================== ===========
+Instance                                 Macro            Origin (um)              Orientation
+======================================== ================ ======================== ===========
+``u_line_buffer/u_set0_bank0/u_macro``   fakeram_256x128  (5.400, 1.104)           FN
+``u_line_buffer/u_set0_bank1/u_macro``   fakeram_256x128  (46.184, 1.104)          FN
+``u_line_buffer/u_set0_bank2/u_macro``   fakeram_256x128  (5.400, 109.296)         FN
+``u_line_buffer/u_set0_bank3/u_macro``   fakeram_256x128  (46.184, 109.296)        FN
+``u_line_buffer/u_set1_bank0/u_macro``   fakeram_256x128  (27.304, 1.104)          N
+``u_line_buffer/u_set1_bank1/u_macro``   fakeram_256x128  (68.088, 1.104)          N
+``u_line_buffer/u_set1_bank2/u_macro``   fakeram_256x128  (27.304, 109.296)        N
+``u_line_buffer/u_set1_bank3/u_macro``   fakeram_256x128  (68.088, 109.296)        N
+``u_out_buffer/u_set0_bank0/u_macro``    fakeram7_64x256  (193.564, 1.104)         FN
+``u_out_buffer/u_set0_bank1/u_macro``    fakeram7_64x256  (193.564, 146.496)       FN
+``u_out_buffer/u_set1_bank0/u_macro``    fakeram7_64x256  (236.966, 1.104)         N
+``u_out_buffer/u_set1_bank1/u_macro``    fakeram7_64x256  (236.966, 146.496)       N
+======================================== ================ ======================== ===========
+
+``make fbc8-views`` writes the views of section 8 for the derivative into
+``build/fbc8/views``: GDS, DEF, LEF, Liberty at SS, TT and FF, the final
+netlist, its SPEF and an SDC of each mode at each corner, each Liberty view
+and each SDC in a session of its own. ``make views-sdc-compare`` was not run
+on them. The limits of section 9 hold for the derivative as well, with its
+own global route overflow of 3 gcell edges after repair (``signoff/pending``).

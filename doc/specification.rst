@@ -679,3 +679,12 @@ SRAM inputs under 30 ps of hold at FF get a delay cell ahead of hold repair
 in the ECO stage, against 20 ps in the release. Sign-off times the SRAM
 clock pins up to 8.4 ps later than the flow's extraction, and with the
 release's margin one output buffer input read -2.6 ps of hold at FF.
+
+13.5 Power and grid
+-------------------
+
+The power grid is that of section 11, with M5 and M6 straps at 10.8 um and
+M7 straps at 21.6 um over the wider die. The power of the bench workload at
+TT is 78.98 mW, 48.52 mW of it in the SRAMs, against 75.82 mW in release
+1.1, and the static drop is 1.87% (13.1 mV) against the 3% limit, so the
+grid keeps the release's pitch (sign-off of run fbc8-r8).

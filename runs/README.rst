@@ -37,6 +37,11 @@ route63n 3218ef0    ECO, GDS           +52.0    0        +4.8     17 (14)    0  
 route63o 3218ef0    ECO, GDS           +40.4    0        +6.1     21 (21)    0     70.8%, 87,416 cells
 route63p 82c91a1    ECO, GDS           +40.4    0        +6.1     21 (21)    0     70.8%, 87,515 cells
 route63q 82c91a1    ECO, GDS           +40.4    0        +6.1     21 (21)    0     70.8%, 87,684 cells
+fbc8-r1  caf9ac8    ECO, GDS           +40.1    0        +5.1     1 (4)      0     71.2%, 96,915 cells
+fbc8-r2  98b0bc9    ECO, GDS           +41.7    0        +3.9     1 (2)      0     71.0%, 95,275 cells
+fbc8-r5  c3c8787    ECO, GDS           +41.7    0        +3.9     1 (2)      0     95,913 cells
+fbc8-r7  c3c8787    ECO, GDS           +39.4    0        +6.7     5 (5)      0     95,833 cells
+fbc8-r8  0052588    ECO, GDS           +39.3    0        +7.0     1 (3)      0     70.7%, 96,103 cells
 ======== ========== ================== ======== ======== ======== ========== ===== ========================
 
 The sign-off command's function checks were run on commit 55139e0 as run
@@ -132,3 +137,10 @@ The records are:
   removal in release 1.1
 * ``signoff_full5.rst``, ``make signoff`` from a clean checkout, release 1.1
 * ``eco1.rst``, ECO 1 and its sign-off in run full6, release 1.2
+
+The fbc8 runs are the eight-engine derivative of release 2.0, each in its
+own build folder, and their record is ``fbc8.rst``. The commit named holds
+the scripts and settings that the run used, which were committed after the
+run, and fbc8-r8 is the signed-off layout. fbc8-r5 and fbc8-r7 each carry
+one part of commit c3c8787. Runs fbc8-r3, fbc8-r4
+and fbc8-r6 were taken back and are described in ``fbc8.rst``.

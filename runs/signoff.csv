@@ -23,6 +23,35 @@ fbc,setup_slack_ns,0.045929
 fbc,synth_cells,73692
 fbc,timed_endpoints,129609
 fbc,wire_length_um,1.1362e+06
+fbc8,band_latency_margin_q,33
+fbc8,band_latency_spread_q,0
+fbc8,bench_band_latency_p16_q,65
+fbc8,bench_band_latency_p1_q,35
+fbc8,bench_band_latency_p32_q,97
+fbc8,bench_band_latency_p57_q,147
+fbc8,bench_band_latency_p5_q,43
+fbc8,bench_band_latency_q,161
+fbc8,bench_engines,8
+fbc8,bench_ff_behind,21
+fbc8,bench_ff_expected,1
+fbc8,bench_ff_held,4
+fbc8,bench_ff_restarts,4
+fbc8,bench_ff_tiles,1
+fbc8,bench_gpixel_per_s,8.889
+fbc8,cell_area_um2,19097.2
+fbc8,core_area_um2,51738.7
+fbc8,die_area_um2,52739.9
+fbc8,excepted_endpoints,2972
+fbc8,exceptions,8
+fbc8,gpixel_per_s_per_engine,1.11112
+fbc8,hold_slack_ns,0.005127
+fbc8,max_delays_ns,5.9
+fbc8,period_ns,0.9
+fbc8,power_mw,78.98
+fbc8,setup_slack_ns,0.0427
+fbc8,synth_cells,82257
+fbc8,timed_endpoints,144361
+fbc8,wire_length_um,1.17831e+06
 fbc_eco1,band_latency_margin_q,31.7143
 fbc_eco1,band_latency_spread_q,0
 fbc_eco1,bench_band_latency_p16_q,70
