@@ -316,7 +316,7 @@ $(FBC8_SYNTH): $(FBC8_BUILD)/design.json
 FBC8_GOALS = floorplan place cts-trial cts-tree cts route eco final views layout-picture layout-picture-routed \
              check-floorplan check-floorplan-bad hold-account hold-account-bad equiv equiv-place \
              sim-bench sim-scan sim-scan-broken sim-reset4 sim-divider checks checks-bad flat-check flat-check-bad \
-             crossing-skew-divided input-hold pnr-script route-trial
+             crossing-skew-divided input-hold pnr-script route-trial views-sdc-compare views-sdc-compare-bad
 FBC8_ARGS ?=
 
 .PHONY: $(addprefix fbc8-,$(FBC8_GOALS)) fbc8-route-gate fbc8-route-gate-bad

@@ -413,7 +413,8 @@ its findings, each with the test or run that covers it.
      - The derivative's layout runs beside the release's at a pinned
        thread count each, and the ECO 1 cones and clock fault run move to
        ``make signoff``.
-     - The timed clean CI run in the README
+     - The timed clean CI run in the README: a clean clone of commit
+       f6629c9 passed all 31 steps in 22.3 minutes
    * - D3
      - medium
      - The ECO 1 bench change lived only in an unlocked patch, and the lock

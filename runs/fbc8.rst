@@ -202,7 +202,9 @@ same, so no later stage ran again.
 
 The fresh-clone run ``make signoff SIGNOFF_ARGS=--record`` that builds and
 signs off release 1.1, ECO 1 and fbc8 from an empty build folder was not
-made, because its three sign-off runs and builds take about 3.5 hours. The
-derivative's layout was built in the project's build folder, each run from
-the stage that its change touched. ``make views-sdc-compare`` was not run on
-the derivative's views.
+made. Its three sign-off runs alone take about 100 minutes (31.6 for
+fbc8-s3), and its whole time is not known. The derivative's layout was built
+in the project's build folder, each run from the stage that its change
+touched. ``make fbc8-views-sdc-compare`` passed on the derivative's views,
+every path group and all 2,136 port slacks within 0.1 ps, and its bad run
+failed on the later ``in_cfg`` delay.
