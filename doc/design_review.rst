@@ -414,7 +414,7 @@ its findings, each with the test or run that covers it.
        thread count each, and the ECO 1 cones and clock fault run move to
        ``make signoff``.
      - The timed clean CI run in the README: a clean clone of commit
-       f6629c9 passed all 31 steps in 22.3 minutes
+       44ffdd5 passed all 31 steps in 18.9 minutes on an idle machine
    * - D3
      - medium
      - The ECO 1 bench change lived only in an unlocked patch, and the lock
