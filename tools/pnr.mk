@@ -290,17 +290,25 @@ hold-account:
 	$(PYTHON) checks/hold_account.py --dir $(HOLD_ACCOUNT_DIR) $(HOLD_ACCOUNT_ARGS) \
 	  --trees $(HOLD_ACCOUNT_DIR)/trees.txt --out $(HOLD_ACCOUNT_DIR)/account.txt
 
-# The account of a copy in which one hold cell feeds no pin must fail.
+# The account of a copy in which one hold cell feeds no pin must fail, and
+# fail on that cell: the copy holds every input of the good account, and any
+# other failure (a missing file, a crash) fails this target too.
+HOLD_ACCOUNT_FILES = cells.tsv paths.tsv clocks.tsv sample.rpt wires.txt
 hold-account-bad:
-	@test -s $(HOLD_ACCOUNT_DIR)/cells.tsv || { echo "hold-account-bad: run make hold-account first"; exit 1; }
+	@for file in $(HOLD_ACCOUNT_FILES); do \
+	  test -s $(HOLD_ACCOUNT_DIR)/$$file || { echo "hold-account-bad: no $(HOLD_ACCOUNT_DIR)/$$file, run make hold-account first"; exit 1; }; \
+	done
 	@rm -rf $(HOLD_ACCOUNT_DIR)/bad && mkdir -p $(HOLD_ACCOUNT_DIR)/bad
-	@cp $(HOLD_ACCOUNT_DIR)/paths.tsv $(HOLD_ACCOUNT_DIR)/clocks.tsv $(HOLD_ACCOUNT_DIR)/bad/
+	@cd $(HOLD_ACCOUNT_DIR) && cp $(filter-out cells.tsv,$(HOLD_ACCOUNT_FILES)) bad/
 	@awk -F '\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = "" } { print }' $(HOLD_ACCOUNT_DIR)/cells.tsv > $(HOLD_ACCOUNT_DIR)/bad/cells.tsv
-	@$(PYTHON) checks/hold_account.py --dir $(HOLD_ACCOUNT_DIR)/bad $(HOLD_ACCOUNT_ARGS) \
+	@cell=$$(awk -F '\t' 'NR == 2 { print $$1 }' $(HOLD_ACCOUNT_DIR)/cells.tsv); \
+	  $(PYTHON) checks/hold_account.py --dir $(HOLD_ACCOUNT_DIR)/bad $(HOLD_ACCOUNT_ARGS) \
 	  --trees $(HOLD_ACCOUNT_DIR)/trees.txt --out $(HOLD_ACCOUNT_DIR)/bad/account.txt > $(HOLD_ACCOUNT_DIR)/bad/account.log 2>&1; \
 	  status=$$?; tail -1 $(HOLD_ACCOUNT_DIR)/bad/account.log; \
 	  if [ $$status -eq 0 ]; then echo "hold-account-bad: a cell that feeds no pin passed"; exit 1; fi; \
-	  echo "hold-account-bad: the account failed on a cell that feeds no pin, as it must"
+	  if [ "$$(tail -1 $(HOLD_ACCOUNT_DIR)/bad/account.log)" != "hold account FAIL: $$cell feeds no pin" ]; then \
+	    echo "hold-account-bad: the account failed, but not on $$cell feeding no pin"; exit 1; fi; \
+	  echo "hold-account-bad: the account failed on $$cell, which feeds no pin, as it must"
 
 # Runs one script of one's own in the flow's settings, for a look at a stage
 .PHONY: pnr-script
