@@ -437,3 +437,14 @@ its findings, each with the test or run that covers it.
        the database.
      - CI's lock step, the record check of ``signoff/fbc8.toml`` and the
        derivative's routed picture
+
+The release 1.2 review also noted that run full6 began with a build folder
+that held an earlier run's stages. Release 2.0's run full7 began with an
+empty build folder in a fresh clone, and built and signed off release 1.1,
+ECO 1 and fbc8 from the sources (``runs/fbc8.rst``, section 6).
+
+The log of run full7 showed one fault outside the rows above: the hold
+account's bad run copied only part of the account's inputs and passed on
+the account's stop at a missing file, not on the planted cell. It is fixed
+in commit 199d361, and all three bad runs, made again on run full7's build,
+failed on their planted cell.

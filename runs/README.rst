@@ -121,6 +121,9 @@ full4    bcffbc5    route63j     SIGNOFF PASS, 27 passed, from a clean checkout;
 full5    2c0ff5a    route63q     SIGNOFF PASS, 28 passed, from a clean checkout; release 1.1
 full6    a653bab    route63q,    SIGNOFF PASS for both configurations; release 1.2
                     eco1
+full7    f3b8e47    route63q,    SIGNOFF PASS for all three configurations, from an
+                    eco1,        empty build folder in 144 minutes; release 2.0
+                    fbc8-r8
 ======== ========== ============ ===========================================
 
 The records are:
@@ -137,6 +140,7 @@ The records are:
   removal in release 1.1
 * ``signoff_full5.rst``, ``make signoff`` from a clean checkout, release 1.1
 * ``eco1.rst``, ECO 1 and its sign-off in run full6, release 1.2
+* ``fbc8.rst``, the derivative fbc8, its layout runs and run full7, release 2.0
 
 The fbc8 runs are the eight-engine derivative of release 2.0, each in its
 own build folder, and their record is ``fbc8.rst``. The commit named holds

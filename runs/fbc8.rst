@@ -197,14 +197,61 @@ with that of commit c22a531: sha256 ``fa9a3f64...4a46`` each time. The
 release's floorplan and clock tree databases came out byte for byte the
 same, so no later stage ran again.
 
-6 Not run
+6 Release run full7
+===================
+
+Run full7 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit f3b8e47 beside the lock folder, with ``build`` linked to an empty
+folder. It started at 07:34:20 UTC and ended with exit 0 after 8,636 s (2 h
+24 min), and built, checked and signed off release 1.1, ECO 1 and fbc8 in
+one go (``excerpts/signoff_full7.txt``).
+
+=============================================== =========== =========
+Step                                            Start (UTC) Minutes
+=============================================== =========== =========
+Release 1.1 synthesis and layout to final       07:34       10.3
+fbc8 tree to views, beside the release          07:34       16.9
+Release 1.1 views and own scripts               07:44       13.1
+Release 1.1 sign-off                            07:57       24.8
+ECO 1 stage, views and own scripts              08:22       20.5
+ECO 1 sign-off                                  08:42       27.7
+fbc8 own scripts                                09:10       11.5
+fbc8 sign-off                                   09:22       36.0
+=============================================== =========== =========
+
+The three sign-off runs take 88.5 of the 144 minutes. Their verdicts:
+
+* ``SIGNOFF PASS fbc: 28 passed``, release 1.1, with lock
+* ``SIGNOFF PASS fbc_eco1: 29 passed``, ECO 1, with lock and frozen
+* ``SIGNOFF PASS fbc8: 28 passed``, fbc8, with lock
+
+Each run wrote its figures with ``--record``, and ``runs/signoff.csv`` came
+out byte for byte as committed: every figure of the three configurations
+equals that of runs full5, full6 and fbc8-s3 (setup +45.9, +45.9 and +42.7
+ps; hold +5.2, +5.2 and +5.1 ps; 75.82, 75.85 and 78.98 mW). The final DEFs
+were those of commit c22a531 for release 1.1 (sha256 ``fa9a3f64...4a46``)
+and of run fbc8-r8 for fbc8 (``a380ddb1...9592``). Every own script passed on
+each layout, with 3,740, 3,749 and 4,219 hold cells, and the crossing skew of
+fbc8 was again 38.7 ps at SS and 33.4 ps at FF.
+
+Reading the log showed one fault in an own script. The hold account's bad
+run (``hold-account-bad``, and the ECO 1 and fbc8 copies of it) copied only
+two of the good account's five inputs, so the account stopped on the
+missing ``sample.rpt`` before it read the planted cell, and the target took
+that stop for the failure it expects. So in runs full5, full6, fbc8-r8 and
+full7, and in CI since release 1.1, the bad run never showed the account
+failing on a cell that feeds no pin. Commit 199d361 copies every input and
+passes only when the account's last line names the planted cell. Made again
+on the build of run full7, each of the three bad runs failed on its planted
+cell (``hold49434``, ``hold49434`` and ``hold41747``), and with
+``sample.rpt`` left out of the copy the target failed, as it must. The
+hold account itself and its figures are not changed.
+
+7 Not run
 =========
 
-The fresh-clone run ``make signoff SIGNOFF_ARGS=--record`` that builds and
-signs off release 1.1, ECO 1 and fbc8 from an empty build folder was not
-made. Its three sign-off runs alone take about 100 minutes (31.6 for
-fbc8-s3), and its whole time is not known. The derivative's layout was built
-in the project's build folder, each run from the stage that its change
-touched. ``make fbc8-views-sdc-compare`` passed on the derivative's views,
-every path group and all 2,136 port slacks within 0.1 ps, and its bad run
-failed on the later ``in_cfg`` delay.
+``make fbc8-views-sdc-compare`` was run on the views of the project's
+build folder, not in run full7, whose views come from the same final
+database. It passed, every path group and all 2,136 port slacks within 0.1
+ps, and its bad run failed on the later ``in_cfg`` delay. The views
+comparison was not run on the ECO 1 views.

@@ -30,7 +30,15 @@ report of every pin in its binding scene, with nominal clock delays taken
 as the derated delays over the 5% derate. The account fails on a cell or
 pin it can't place in a class and on more cells than ``HOLD_ACCOUNT_MAX``.
 ``make hold-account-bad`` shows it failing on a copy in which one hold
-cell feeds no pin.
+cell feeds no pin. Up to commit f3b8e47 that copy lacked two of the
+account's five inputs (``sample.rpt`` and ``wires.txt``), so the account
+stopped on the missing file before it read the planted cell, and the target
+took any failure for the expected one: the runs of this record, full5,
+full6 and release 2.0's full7 never saw the account fail on the planted
+cell. From commit 199d361 the copy holds every input and the target passes
+only when the account's last line names the planted cell. Made again on
+run full7's three layouts, it failed on the planted cell each time
+(``runs/fbc8.rst``, section 6).
 
 The account of release 1.0 (the ECO stage of run full4, margin 5 ps, the
 margin of its clock tree and route stages) is summarized below, by need.
