@@ -8,8 +8,29 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
+# Periods and setup uncertainties of the functional clocks (ps). Each comes
+# from a Tcl or environment variable of the same name, which a sign-off
+# configuration's modes and a layout's settings give; without one it is
+# the release's figure. The divided clocks take two and four times the
+# core clock's figures, and the setup uncertainty stays at 3% of a period.
+foreach {fbc_name fbc_default} {FBC_CORE_PERIOD 900 FBC_CORE_SETUP_UNCERTAINTY 27} {
+    if {[info exists ::$fbc_name]} {
+        set fbc_value [set ::$fbc_name]
+    } elseif {[info exists ::env($fbc_name)]} {
+        set fbc_value $::env($fbc_name)
+    } else {
+        set fbc_value $fbc_default
+    }
+    if {![string is double -strict $fbc_value] || $fbc_value <= 0} {
+        error "fbc_func.sdc: $fbc_name is '$fbc_value', not a positive number of ps"
+    }
+    set $fbc_name $fbc_value
+}
+set core_period      $FBC_CORE_PERIOD
+set core_uncertainty $FBC_CORE_SETUP_UNCERTAINTY
+
 # Core clock
-create_clock -name clk_core -period 900 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # The divided clocks start at their clock mux outputs, behind the divider
 # flops, so that the divider and the mux are in their source latency.
@@ -26,9 +47,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Uncertainty
-set_clock_uncertainty -setup 27  [get_clocks clk_core]
-set_clock_uncertainty -setup 54  [get_clocks clk_half]
-set_clock_uncertainty -setup 108 [get_clocks clk_quarter]
+set_clock_uncertainty -setup $core_uncertainty                 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {2 * $core_uncertainty}] [get_clocks clk_half]
+set_clock_uncertainty -setup [expr {4 * $core_uncertainty}] [get_clocks clk_quarter]
 set_clock_uncertainty -hold  8   [get_clocks {clk_core clk_half clk_quarter}]
 
 # -----------------------------------------------------------------------------
@@ -119,6 +140,6 @@ set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
 # rst_n is asynchronous. It must reach the first stage of each reset
 # synchronizer within one core period, wherever the tree places that stage,
 # and it has no hold relation to any clock.
-set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
