@@ -30,6 +30,11 @@ floorplan_VARS      = $(LIB_VARS) DESIGN_NAME PLACE_SITE CORE_UTILIZATION CORE_A
 # A derivative's own floorplan settings, none in the release
 floorplan_VARS     += $(VARIANT_FLOORPLAN_VARS)
 
+# Variables that a speed grade gives the functional SDC (its periods and
+# uncertainties), none in the release, whose SDC then takes its defaults.
+# Every stage that reads the SDC hashes them.
+SDC_STAGES          = floorplan global_place place cts_trial cts_tree cts route eco
+
 macros_SCRIPT       = flow/macro_place.tcl
 macros_INPUTS       = flow/setup.tcl $(PNR_STEPS) flow/pin_place.tcl $(FLOW_BUILD)/floorplan/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
 macros_VARS         = MACRO_PLACE_HALO IO_PLACER_H IO_PLACER_V NORTH_PIN_PITCH PDN_STRAP_PITCH PDN_M5_OFFSET
@@ -90,6 +95,8 @@ eco_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/unit
 eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_SRAM_HOLD_CELL CTS_WINDOW_MARGIN
 
 PNR_STAGES = floorplan macros grid scan_swap global_place scan_stitch place cts_trial cts_tree cts route eco
+
+$(foreach stage,$(SDC_STAGES),$(eval $(stage)_VARS += $$(VARIANT_SDC_VARS)))
 
 # -----------------------------------------------------------------------------
 # Stamps and stage rules
@@ -350,7 +357,7 @@ $(FINAL)/stage.txt:
 
 $(VIEW_SDC): $(SDC_FILE) $(FINAL)/stage.txt
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+	{ $(foreach var,$(VARIANT_SDC_VARS),echo 'set ::$(var) $($(var))';) grep -v '^set_driving_cell' $(SDC_FILE); } > $@
 
 $(VIEW_DIR)/fbc_%.lib: $(FINAL)/stage.txt $(VIEW_SDC) flow/views.tcl
 	@mkdir -p $(@D)
@@ -456,7 +463,7 @@ ECO1_SHARED  = floorplan/regions.tcl floorplan/regions.json floorplan/fbc.def gl
 eco1_INPUTS  = flow/eco1.tcl flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl \
                flow/clock_budget.tcl flow/route_steps.tcl flow/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
                $(ECO1_EDITS) $(FINAL)/fbc.odb $(FINAL)/fbc.spef $(FLOW_BUILD)/floorplan/regions.tcl
-eco1_VARS    = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO1_PREFIX ECO1_ROUNDS SCAN_SWAP_MAP SCAN_CHAINS
+eco1_VARS    = $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO1_PREFIX ECO1_ROUNDS SCAN_SWAP_MAP SCAN_CHAINS $(VARIANT_SDC_VARS)
 
 .PHONY: eco1 eco1-clock-bad
 
