@@ -407,3 +407,95 @@ fbc8-track-count-bad:
 	  > $(FBC8_BUILD)/track_bad/count.log 2>&1; status=$$?; grep -E 'worst horizontal|^track-count' $(FBC8_BUILD)/track_bad/count.log; \
 	  if [ $$status -ne 1 ]; then echo "fbc8-track-count-bad: the count ended $$status on swapped engines, not 1"; exit 1; fi; \
 	  echo "fbc8-track-count-bad: the count failed with both groups across the channel, as it must"
+
+# -----------------------------------------------------------------------------
+# Speed grade fbc8_1250: fbc8 at 1.25 GHz (release 2.1)
+# -----------------------------------------------------------------------------
+
+# The grade's tree is fbc8's: release 1.1 with the ECO 1 patch and fbc8's
+# patch, with its own variant (flow/fbc8_1250.mk on top of flow/fbc8.mk)
+# and its clk_core period of 0.8 ns in both design descriptions, so that
+# every bench run of the grade is at 0.8 ns. It takes fbc8's synthesized
+# netlist as it stands, and its layout goes to its own build folder.
+.PHONY: fbc8_1250-tree
+
+G1250_BUILD   ?= $(BUILD)/fbc8_1250
+G1250_SRC      = $(G1250_BUILD)/src
+G1250_ABS      = $(abspath $(G1250_BUILD))
+G1250_PERIOD   = 0.8
+
+fbc8_1250-tree: $(G1250_BUILD)/design.json
+
+$(G1250_BUILD)/tree.sha: pnr-force
+	@mkdir -p $(@D)
+	@{ echo "period $(G1250_PERIOD)"; sha256sum $(ECO1_PATCH) $(FBC8_PATCH) $(FBC8_SOURCES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fbc8_1250-tree: sources changed"; fi
+
+$(G1250_BUILD)/design.json: $(G1250_BUILD)/tree.sha checks/patch_scope.py
+	$(MAKE) --no-print-directory fbc8-patch-scope
+	rm -rf $(G1250_SRC) && mkdir -p $(G1250_SRC)
+	tar -cf - $(FBC8_SOURCES) | tar -xf - -C $(G1250_SRC)
+	patch -d $(G1250_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+	patch -d $(G1250_SRC) -p1 --no-backup-if-mismatch --quiet < $(FBC8_PATCH)
+	echo 'FBC_VARIANT = fbc8_1250' > $(G1250_SRC)/variant.mk
+	python3 -c 'import json, sys; path = sys.argv[1]; d = json.load(open(path)); \
+	  clocks = [c for c in d["clocks"] if c["port"] == "clk_core"]; assert len(clocks) == 1, "no clk_core entry"; \
+	  clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(sys.argv[2]); \
+	  json.dump(d, open(path, "w"), indent=2); open(path, "a").write("\n")' $(G1250_SRC)/design.json $(G1250_PERIOD)
+	cd $(G1250_SRC) && mkdir -p tests/cases && python3 model/gen_cases.py > /dev/null && python3 model/check_model.py --quick
+	$(call tree_design_json,$(G1250_SRC),$@)
+	@echo "fbc8_1250-tree: $(G1250_SRC) holds fbc8's tree with clk_core at $(G1250_PERIOD) ns"
+
+# Each target fbc8_1250-NAME runs the release's target NAME in the grade's
+# copy, on fbc8's synthesized netlist, into the grade's build folder.
+G1250_GOALS = $(FBC8_GOALS) sram-inputs check-floorplan-fbc8 check-floorplan-fbc8-bad
+G1250_ARGS ?=
+
+.PHONY: $(addprefix fbc8_1250-,$(G1250_GOALS)) fbc8_1250-route-gate fbc8_1250-route-gate-bad
+
+$(addprefix fbc8_1250-,$(G1250_GOALS)): fbc8_1250-%: $(FBC8_SYNTH) $(G1250_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(G1250_SRC) $* BUILD=$(G1250_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
+	  FBC8_FLOW=$(FBC8_ABS)/flow $(G1250_ARGS)
+
+# The grade's routed-stage gate names its items fbc8_1250-flow-*, so that
+# only rows of its own in signoff/pending can stand for a miss of it.
+G1250_FINAL = $(G1250_BUILD)/flow/final
+G1250_GATE  = python3 checks/route_gate.py --prefix fbc8_1250-flow- --pending signoff/pending
+
+fbc8_1250-route-gate:
+	$(G1250_GATE) --report $(G1250_FINAL)/report.txt --route-report $(G1250_BUILD)/flow/route/report.txt
+
+fbc8_1250-route-gate-bad:
+	@mkdir -p $(G1250_BUILD)/flow/route_bad
+	sed -E '0,/^(func +clk_core +fast +hold +)[0-9.]+/s//\1-1.0/' $(G1250_FINAL)/report.txt > $(G1250_BUILD)/flow/route_bad/report.txt
+	@if cmp -s $(G1250_FINAL)/report.txt $(G1250_BUILD)/flow/route_bad/report.txt; then echo "fbc8_1250-route-gate-bad: no slack was changed"; exit 1; fi
+	@$(G1250_GATE) --report $(G1250_BUILD)/flow/route_bad/report.txt --route-report $(G1250_BUILD)/flow/route/report.txt \
+	  > $(G1250_BUILD)/flow/route_bad/gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(G1250_BUILD)/flow/route_bad/gate.log; \
+	  if [ $$status -ne 1 ]; then echo "fbc8_1250-route-gate-bad: the gate ended $$status, not 1"; exit 1; fi; \
+	  echo "fbc8_1250-route-gate-bad: the gate failed on a negative hold slack, as it must"
+
+.PHONY: fbc8_1250-sim-scan-final fbc8_1250-check-layout fbc8_1250-flat-check-final fbc8_1250-equiv-final \
+        fbc8_1250-build fbc8_1250-signoff
+
+fbc8_1250-sim-scan-final:
+	$(MAKE) --no-print-directory fbc8_1250-sim-scan G1250_ARGS="SCAN_NETLIST=$(G1250_ABS)/flow/final/fbc.v \
+	  SCAN_REFERENCE=$(G1250_ABS)/flow/place/fbc.v SCAN_STITCH=$(G1250_ABS)/flow/scan_stitch/chains.txt"
+
+fbc8_1250-check-layout:
+	$(MAKE) --no-print-directory fbc8_1250-check-floorplan-fbc8 G1250_ARGS="FLOORPLAN_ROUTED=$(G1250_ABS)/flow/final/fbc.def"
+
+fbc8_1250-flat-check-final:
+	$(MAKE) --no-print-directory flat-check FINAL=$(G1250_FINAL)
+
+# The grade's final netlist against fbc8's RTL, which is its own
+fbc8_1250-equiv-final:
+	$(MAKE) --no-print-directory fbc8_1250-equiv-place G1250_ARGS="EQUIV_STAGE=final"
+
+# Layout, views and picture of the grade
+fbc8_1250-build:
+	$(MAKE) --no-print-directory fbc8_1250-final
+	$(MAKE) --no-print-directory fbc8_1250-views
+	$(MAKE) --no-print-directory fbc8_1250-layout-picture-routed
+
+fbc8_1250-signoff:
+	signoff run signoff/fbc8_1250.toml $(SIGNOFF_ARGS)

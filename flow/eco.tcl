@@ -205,6 +205,75 @@ proc sram_hold_cells {margin cell} {
   return $added
 }
 
+# A speed grade sets ECO_SRAM_SETUP_AIM (ps). A delay cell then goes ahead
+# of an SRAM input whose hold slack at FF is under the margin only where the
+# pin keeps that setup slack at SS with the cell in place: the pin is timed
+# again with the cell, so the rule follows from the cell's own delay at SS
+# and not from a multiple of the hold margin. A pin still under the margin
+# takes a further cell on the same rule, up to ECO_SRAM_HOLD_CELLS cells.
+# The second figure returned counts the pins left under the margin.
+proc pin_slack {pin delay scenes} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -to $pin -scenes $scenes -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    return NA
+  }
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+proc sram_hold_cells_timed {margin cell setup_aim cells_per_pin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend pins [timer_pin $iterm]
+      }
+    }
+  }
+  set short [dict create]
+  foreach path_end [find_timing_paths -path_delay min -to $pins -scenes {fast shift_fast} \
+                      -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1 -slack_max $margin] {
+    dict set short [get_full_name [$path_end pin]] [$path_end pin]
+  }
+  set added 0
+  set left 0
+  dict for {name pin} $short {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set count 0} {$count < $cells_per_pin} {incr count} {
+      set hold [pin_slack $pin min {fast shift_fast}]
+      if {$hold eq "NA" || $hold >= $margin} {
+        break
+      }
+      set net [$iterm getNet]
+      lassign [box_centre $iterm] x y
+      set buffer [new_buffer $master sram_hold_$added $x $y]
+      set out [odb::dbNet_create $block sram_hold_${added}_net]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      $iterm connect $out
+      set setup [pin_slack $pin max {slow shift_slow}]
+      if {$setup eq "NA" || $setup < $setup_aim} {
+        $iterm disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+        $iterm connect $net
+        break
+      }
+      incr added
+    }
+    set hold [pin_slack $pin min {fast shift_fast}]
+    if {$hold ne "NA" && $hold < $margin} {
+      incr left
+    }
+  }
+  return [list $added $left]
+}
+
 set drc [file join [stage_dir eco] drc.rpt]
 set misses [expr {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)}]
 lappend figures [format "%-24s %12d" eco_rounds $misses]
@@ -214,9 +283,17 @@ if {$misses} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-  set sram_cells [sram_hold_cells $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_SRAM_HOLD_CELL)]
-  puts "eco: $sram_cells delay cells ahead of SRAM inputs"
-  lappend figures [format "%-24s %12d" sram_hold_cells $sram_cells]
+  if {[info exists ::env(ECO_SRAM_SETUP_AIM)] && $::env(ECO_SRAM_SETUP_AIM) ne ""} {
+    lassign [sram_hold_cells_timed $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_SRAM_HOLD_CELL) \
+               $::env(ECO_SRAM_SETUP_AIM) $::env(ECO_SRAM_HOLD_CELLS)] sram_cells sram_left
+    puts "eco: $sram_cells delay cells ahead of SRAM inputs, $sram_left inputs left under $::env(ECO_SRAM_HOLD_MARGIN) ps of hold"
+    lappend figures [format "%-24s %12d" sram_hold_cells $sram_cells]
+    lappend figures [format "%-24s %12d" sram_inputs_under_margin $sram_left]
+  } else {
+    set sram_cells [sram_hold_cells $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_SRAM_HOLD_CELL)]
+    puts "eco: $sram_cells delay cells ahead of SRAM inputs"
+    lappend figures [format "%-24s %12d" sram_hold_cells $sram_cells]
+  }
   repair_hold $::env(ECO_HOLD_MARGIN)
 
   # Cells that the repair left alone stay where they are.

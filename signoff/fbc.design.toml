@@ -2,20 +2,10 @@
 # fbc.design.toml  Modes, ports, macros and crossings of the block
 # ------------------------------------------------------------------------------
 
-# Included by the configuration of each release and of each ECO, so that all
-# of them judge the block by the same tables.
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/fbc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fbc_shift.sdc"]
+# Included by the configuration of each release, ECO, derivative and speed
+# grade, so that all of them judge the block by the same tables. The modes
+# come from a file of their own, since a speed grade gives its SDC other
+# clock figures.
 
 # ------------------------------------------------------------------------------
 # Ports beyond the specification's budgets

@@ -2,7 +2,7 @@
 # fbc.toml  Hagondange-FBC sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = ["signoff/fbc.limits.toml", "signoff/fbc.design.toml"]
+include = ["signoff/fbc.limits.toml", "signoff/fbc.modes.toml", "signoff/fbc.design.toml"]
 design  = "design.json"
 
 [files]

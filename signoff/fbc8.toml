@@ -2,7 +2,7 @@
 # fbc8.toml  Sign-off configuration of the eight-engine derivative fbc8
 # ------------------------------------------------------------------------------
 
-include = ["signoff/fbc8.limits.toml", "signoff/fbc.design.toml"]
+include = ["signoff/fbc8.limits.toml", "signoff/fbc.modes.toml", "signoff/fbc.design.toml"]
 design  = "build/fbc8/design.json"
 
 # The derivative's copy of the tree (release 1.1 with the ECO 1 patch and

@@ -2,7 +2,7 @@
 # fbc_eco1.toml  ECO 1 sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = ["signoff/fbc.limits.toml", "signoff/fbc.design.toml"]
+include = ["signoff/fbc.limits.toml", "signoff/fbc.modes.toml", "signoff/fbc.design.toml"]
 design  = "build/eco1/design.json"
 
 # The patched copy's design and bench, its resynthesized netlist, and the

@@ -1,0 +1,58 @@
+# =============================================================================
+# fbc8_1250.mk  Layout settings of the speed grade fbc8_1250
+# =============================================================================
+
+# Read in the grade's copy of the tree, whose variant.mk names it. The grade
+# is fbc8 at a 1.25 GHz core clock (architecture plan, section on the speed
+# grade): fbc8's settings come first, and each setting below replaces one of
+# them or adds one, with its reason.
+include flow/fbc8.mk
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# clk_core 800 ps with 3% of setup uncertainty; the SDC derives the divided
+# clocks from these, and the grade's sign-off modes give the same figures.
+export FBC_CORE_PERIOD            = 800
+export FBC_CORE_SETUP_UNCERTAINTY = 24
+
+VARIANT_SDC_VARS = FBC_CORE_PERIOD FBC_CORE_SETUP_UNCERTAINTY
+
+# -----------------------------------------------------------------------------
+# Hold account
+# -----------------------------------------------------------------------------
+
+# fbc8 kept 4,219 hold cells (run fbc8-r8): 1,871 on SRAM inputs, 1,373 on
+# D paths and scan hops within clk_core, and 975 elsewhere, mostly on the
+# compositor inputs. Faster cells on the critical cones shorten their short
+# paths as well, which adds to the D paths (a fifth more, about 280), and
+# the SRAM inputs take delay cells by the rule below where fbc8 left them to
+# the repair (a third more, about 620). That is 5,120, and the bound keeps
+# 180 beside it: 5,300. Hold repair still pads nothing beyond its margin.
+export HOLD_ACCOUNT_MAX    = 5300
+
+# -----------------------------------------------------------------------------
+# ECO stage
+# -----------------------------------------------------------------------------
+
+# Setup aim of the ECO stage's repair. At 900 ps fbc8 repaired to 40 ps;
+# at 800 ps the loop's stages and the crossings lose 88 to 97 ps, so the
+# aim is half of that, which keeps 15 ps or more for the sign-off
+# extraction, which read setup 5 to 6 ps better than the flow's.
+export ECO_SETUP_MARGIN    = 20
+
+# Delay cells ahead of SRAM inputs (review row G1). At 800 ps the packer's
+# paths into the output buffer SRAMs keep about +74 ps of setup at SS, under
+# fbc8's rule of four times the 30 ps hold margin, so most of fbc8's 891
+# cells would drop out. Here a cell goes in where the pin keeps the setup
+# aim at SS with the cell in place, timed again with it, so the rule
+# follows from the cell's own delay (HB1xp67 at SS: about 35 to 50 ps at
+# the SRAM inputs' slews and loads). A pin still under the 30 ps margin may
+# take a second cell on the same rule: the margin covers the 7.5 ps of the
+# repair plus the 8.4 ps by which sign-off read an SRAM clock pin later
+# than the flow (fbc8's first sign-off), with room.
+export ECO_SRAM_SETUP_AIM  = $(ECO_SETUP_MARGIN)
+export ECO_SRAM_HOLD_CELLS = 2
+
+VARIANT_ECO_VARS = ECO_SRAM_SETUP_AIM ECO_SRAM_HOLD_CELLS
