@@ -93,6 +93,8 @@ eco_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/unit
                       flow/clock_cells.tcl flow/route_steps.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
                       $(FLOW_BUILD)/route/fbc.odb
 eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SRAM_HOLD_MARGIN ECO_SRAM_HOLD_CELL CTS_WINDOW_MARGIN
+# A derivative's own ECO settings, none in the release
+eco_VARS           += $(VARIANT_ECO_VARS)
 
 PNR_STAGES = floorplan macros grid scan_swap global_place scan_stitch place cts_trial cts_tree cts route eco
 

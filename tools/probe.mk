@@ -66,7 +66,7 @@ xargs -d "\n" -n 1 -P $(PROBE_JOBS) --process-slot-var=PROBE_SLOT sh -c ' \
   name=$$(echo "$$top $$args" | tr -d "+" | tr " =" "_-"); \
   log=$(PROBE_DIR)/$(1)/$$name.log; \
   $(POPPY) sim -f $(PROBE_DIR)/$(1).$$top.f --top $$top --seed $${seed:-1} $(PROBE_FLAGS) \
-    --cache $(PROBE_DIR)/cache/$(1).$$PROBE_SLOT $(PROBE_DEFINES) $$args +period_ns=0.9 $(3) > $$log 2>&1 < /dev/null; \
+    --cache $(PROBE_DIR)/cache/$(1).$$PROBE_SLOT $(PROBE_DEFINES) $$args +period_ns=$(SIM_PERIOD) $(3) > $$log 2>&1 < /dev/null; \
   echo $$? > $$log.rc' _ < $(2)
 endef
 

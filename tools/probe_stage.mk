@@ -66,7 +66,7 @@ xargs -d "\n" -n 1 -P $(STAGE_JOBS) --process-slot-var=STAGE_SLOT sh -c ' \
   case $(1) in rtl) list=rtl; pick="";; e7) list=mutant; pick=+stage_reset_engine=7;; all) list=mutant; pick=+stage_reset_engine=all;; esac; \
   log=$(STAGE_OUT)/$(1)/$$name.log; \
   $(POPPY) sim -f $(STAGE_OUT)/$$list.f --top fbc_tb --seed $${seed:-1} $(STAGE_FLAGS) $$states \
-    --cache $(STAGE_OUT)/cache/$$list.$$STAGE_SLOT $$args $$pick +period_ns=0.9 \
+    --cache $(STAGE_OUT)/cache/$$list.$$STAGE_SLOT $$args $$pick +period_ns=$(SIM_PERIOD) \
     +port_trace=$(STAGE_OUT)/$(1)/$$name.trace > $$log 2>&1 < /dev/null; \
   echo $$? > $$log.rc' _ < $(STAGE_OUT)/runs.list
 endef

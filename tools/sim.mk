@@ -5,7 +5,14 @@
 SIM_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_DIR     := $(SIM_ROOT)/build/tb
 SIM_THREADS ?= 4
-SIM_PERIOD  ?= 0.9
+# The core clock's period (ns) from design.json, the figure that sign-off
+# runs the bench at (0.9 in the release, 0.8 in the speed grade's copy)
+ifndef SIM_PERIOD
+SIM_PERIOD  := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(SIM_ROOT)/design.json"))["clocks"] if c["port"] == "clk_core"))' 2>/dev/null)
+endif
+ifeq ($(SIM_PERIOD),)
+$(error sim.mk: no clk_core period in $(SIM_ROOT)/design.json)
+endif
 SIM_SEED    ?= 1
 POPPY       ?= poppy
 VERILATOR   ?= verilator
