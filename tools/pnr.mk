@@ -531,3 +531,20 @@ route-trial: $(FLOW_BUILD)/$(ROUTE_TRIAL_STAGE)/fbc.odb flow/route_trial.tcl
 	  > $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)/route_trial.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)/route_trial.log; exit 1; }
 	@grep '^route_trial' $(FLOW_BUILD)/route_trial_$(ROUTE_TRIAL_STAGE)/route_trial.log
+
+# -----------------------------------------------------------------------------
+# Timing plan
+# -----------------------------------------------------------------------------
+
+# Setup slack by path group of a placed stage, of this layout or of another
+# one (TIMING_PLAN_FLOW), at the clock figures of this tree's settings
+TIMING_PLAN_FLOW  ?= $(FLOW_BUILD)
+TIMING_PLAN_STAGE ?= place
+TIMING_PLAN_OUT   ?= $(BUILD)/timing_plan/$(TIMING_PLAN_STAGE).txt
+
+.PHONY: timing-plan
+timing-plan:
+	@mkdir -p $(dir $(TIMING_PLAN_OUT))
+	TIMING_PLAN_FLOW=$(abspath $(TIMING_PLAN_FLOW)) TIMING_PLAN_STAGE=$(TIMING_PLAN_STAGE) TIMING_PLAN_OUT=$(abspath $(TIMING_PLAN_OUT)) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/timing_plan.tcl > $(basename $(TIMING_PLAN_OUT)).log 2>&1 || \
+	  { tail -20 $(basename $(TIMING_PLAN_OUT)).log; echo "timing-plan: failed"; exit 1; }
