@@ -56,25 +56,43 @@ check-route-bad:
 
 SIGNOFF_ARGS ?=
 OWN_DIR       = $(BUILD)/own
-OWN_CHECKS    = sim-scan sim-reset4 sim-divider checks hold-account flat-check
+OWN_CHECKS    = sim-scan sim-reset4 sim-divider checks hold-account flat-check views-sdc-compare
 
 signoff-build:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory views
 
-own-checks:
-	@mkdir -p $(OWN_DIR)
+# Own scripts of each configuration, run in turn with a log each. The
+# configurations and their lists are given once, here and in the sections
+# of the ECO, the derivative and the speed grade.
+CONFIGS = release eco1 fbc8 fbc8_1250
+
+release_OWN_CHECKS   = $(OWN_CHECKS)
+release_OWN_DIR      = $(OWN_DIR)
+eco1_OWN_CHECKS      = $(ECO1_OWN_CHECKS)
+eco1_OWN_DIR         = $(ECO1_OWN_DIR)
+fbc8_OWN_CHECKS      = $(FBC8_OWN_CHECKS)
+fbc8_OWN_DIR         = $(FBC8_OWN_DIR)
+fbc8_1250_OWN_CHECKS = $(G1250_OWN_CHECKS)
+fbc8_1250_OWN_DIR    = $(G1250_OWN_DIR)
+
+.PHONY: $(addprefix own-checks-,$(CONFIGS))
+
+$(addprefix own-checks-,$(CONFIGS)): own-checks-%:
+	@mkdir -p $($*_OWN_DIR)
 	@failed=""; \
-	for target in $(OWN_CHECKS); do \
+	for target in $($*_OWN_CHECKS); do \
 	  echo "=== $$target"; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target > $(OWN_DIR)/$$target.log 2>&1; status=$$?; \
-	  tail -n 12 $(OWN_DIR)/$$target.log; \
+	  $(MAKE) --no-print-directory $$target > $($*_OWN_DIR)/$$target.log 2>&1; status=$$?; \
+	  tail -n 12 $($*_OWN_DIR)/$$target.log; \
 	  if [ $$status -ne 0 ]; then failed="$$failed $$target"; verdict=FAIL; else verdict=PASS; fi; \
 	  echo "=== $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own checks: all pass"
+	if [ -n "$$failed" ]; then echo "$* own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "$* own checks: all pass"
+
+own-checks: own-checks-release
 
 # The final netlist must hold the top module alone, so the block is timed
 # flat and no cross-level timing applies.
@@ -93,15 +111,24 @@ flat-check-bad:
 	  echo "flat-check-bad: the check failed on two modules, as it must"
 
 # Release 1.1 first, then ECO 1 on its final database in the ECO's own
-# build folder, then the derivative fbc8, each with its own scripts and
-# configuration. The derivative's layout is built beside the release's, and
-# the sign-off runs come one at a time.
-FBC8_BUILD_LOG = $(FBC8_BUILD)/build.log
+# build folder, then the derivative fbc8 and its speed grade fbc8_1250,
+# each with its own scripts and configuration. Once fbc8's netlist stands,
+# the derivative's and the grade's layouts are built beside the release's,
+# the grade on fbc8's netlist as it stands, and the sign-off runs come one
+# at a time.
+FBC8_BUILD_LOG  = $(FBC8_BUILD)/build.log
+G1250_BUILD_LOG = $(G1250_BUILD)/build.log
 
 signoff:
-	@mkdir -p $(FBC8_BUILD)
-	@{ $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(FBC8_BUILD)/build.status; } & \
-	fbc8_job=$$!; \
+	@mkdir -p $(FBC8_BUILD) $(G1250_BUILD)
+	@rm -f $(FBC8_BUILD)/build.status $(G1250_BUILD)/build.status
+	@{ if $(MAKE) --no-print-directory fbc8-synth > $(FBC8_BUILD)/synth_run.log 2>&1; then \
+	     { $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(FBC8_BUILD)/build.status; } & \
+	     { $(MAKE) --no-print-directory -o $(FBC8_SYNTH) fbc8_1250-build > $(G1250_BUILD_LOG) 2>&1; \
+	       echo $$? > $(G1250_BUILD)/build.status; } & \
+	     wait; \
+	   else echo 1 > $(FBC8_BUILD)/build.status; echo 1 > $(G1250_BUILD)/build.status; fi; } & \
+	derivatives=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-build || { echo "signoff: the build failed"; status=1; }; \
 	if [ $$status -eq 0 ]; then \
@@ -112,12 +139,15 @@ signoff:
 	    signoff run signoff/fbc_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	  else echo "signoff: the ECO 1 build failed"; status=1; fi; \
 	fi; \
-	wait $$fbc8_job; \
-	tail -n 5 $(FBC8_BUILD_LOG); \
-	if [ "$$(cat $(FBC8_BUILD)/build.status)" = 0 ]; then \
-	  $(MAKE) --no-print-directory fbc8-own-checks || status=1; \
-	  signoff run signoff/fbc8.toml $(SIGNOFF_ARGS) || status=1; \
-	else echo "signoff: the fbc8 build failed, see $(FBC8_BUILD_LOG)"; status=1; fi; \
+	wait $$derivatives; \
+	for config in fbc8 fbc8_1250; do \
+	  folder=$(BUILD)/$$config; \
+	  tail -n 5 $$folder/build.log 2>/dev/null; \
+	  if [ "$$(cat $$folder/build.status 2>/dev/null)" = 0 ]; then \
+	    $(MAKE) --no-print-directory own-checks-$$config || status=1; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
+	  else echo "signoff: the $$config build failed, see $$folder/build.log and $(FBC8_BUILD)/synth_run.log"; status=1; fi; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: an own check or a sign-off run missed"; fi; \
 	exit $$status
 
@@ -172,16 +202,19 @@ $(ECO1_EDITS): $(ECO1_SYNTH) $(SYNTH_NETLIST_FILES) flow/eco_cones.py
 # Own scripts of release 1.1 on the ECO's netlist and layout. The
 # simulations run in the patched copy, on its RTL and bench; the layout
 # checks read the ECO's stages beside the release's copied files.
-.PHONY: eco1-own-checks eco1-views eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account \
+.PHONY: eco1-own-checks eco1-views eco1-views-sdc-compare eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account \
         eco1-hold-account-bad eco1-flat-check eco1-route-gate eco1-equiv
 
 ECO1_OWN_DIR    = $(ECO1_BUILD)/own
 ECO1_OWN_CHECKS = eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account eco1-hold-account-bad \
-                  eco1-flat-check eco1-route-gate eco1-equiv eco1-clock-bad
+                  eco1-flat-check eco1-route-gate eco1-equiv eco1-clock-bad eco1-views-sdc-compare
 ECO1_ABS        = $(abspath $(ECO1_BUILD))
 
 eco1-views:
 	$(MAKE) --no-print-directory views BUILD=$(ECO1_BUILD)
+
+eco1-views-sdc-compare:
+	$(MAKE) --no-print-directory views-sdc-compare BUILD=$(ECO1_BUILD)
 
 eco1-sim-scan:
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) sim-scan SCAN_NETLIST=$(ECO1_ABS)/flow/final/fbc.v \
@@ -215,19 +248,7 @@ eco1-route-gate:
 eco1-equiv:
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) equiv-place BUILD=$(ECO1_ABS) EQUIV_STAGE=final
 
-eco1-own-checks:
-	@mkdir -p $(ECO1_OWN_DIR)
-	@failed=""; \
-	for target in $(ECO1_OWN_CHECKS); do \
-	  echo "=== $$target"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target > $(ECO1_OWN_DIR)/$$target.log 2>&1; status=$$?; \
-	  tail -n 12 $(ECO1_OWN_DIR)/$$target.log; \
-	  if [ $$status -ne 0 ]; then failed="$$failed $$target"; verdict=FAIL; else verdict=PASS; fi; \
-	  echo "=== $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco1 own checks: FAIL:$$failed"; exit 1; fi; \
-	echo "eco1 own checks: all pass"
+eco1-own-checks: own-checks-eco1
 
 # -----------------------------------------------------------------------------
 # Derivative fbc8: eight engines (release 2.0)
@@ -348,7 +369,8 @@ fbc8-route-gate-bad:
 
 FBC8_OWN_DIR    = $(FBC8_BUILD)/own
 FBC8_OWN_CHECKS = fbc8-sim-scan-final fbc8-sim-reset4 fbc8-sim-divider fbc8-checks fbc8-check-layout fbc8-hold-account \
-                  fbc8-hold-account-bad fbc8-flat-check-final fbc8-route-gate fbc8-route-gate-bad fbc8-equiv-final
+                  fbc8-hold-account-bad fbc8-flat-check-final fbc8-route-gate fbc8-route-gate-bad fbc8-equiv-final \
+                  fbc8-views-sdc-compare
 
 fbc8-sim-scan-final:
 	$(MAKE) --no-print-directory fbc8-sim-scan FBC8_ARGS="SCAN_NETLIST=$(FBC8_ABS)/flow/final/fbc.v \
@@ -363,19 +385,7 @@ fbc8-flat-check-final:
 fbc8-equiv-final:
 	$(MAKE) --no-print-directory fbc8-equiv-place FBC8_ARGS="EQUIV_STAGE=final"
 
-fbc8-own-checks:
-	@mkdir -p $(FBC8_OWN_DIR)
-	@failed=""; \
-	for target in $(FBC8_OWN_CHECKS); do \
-	  echo "=== $$target"; \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target > $(FBC8_OWN_DIR)/$$target.log 2>&1; status=$$?; \
-	  tail -n 12 $(FBC8_OWN_DIR)/$$target.log; \
-	  if [ $$status -ne 0 ]; then failed="$$failed $$target"; verdict=FAIL; else verdict=PASS; fi; \
-	  echo "=== $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "fbc8 own checks: FAIL:$$failed"; exit 1; fi; \
-	echo "fbc8 own checks: all pass"
+fbc8-own-checks: own-checks-fbc8
 
 # Layout, views and picture of the derivative
 fbc8-build:
@@ -490,6 +500,17 @@ fbc8_1250-flat-check-final:
 # The grade's final netlist against fbc8's RTL, which is its own
 fbc8_1250-equiv-final:
 	$(MAKE) --no-print-directory fbc8_1250-equiv-place G1250_ARGS="EQUIV_STAGE=final"
+
+# Own scripts of fbc8 on the grade, with the floorplan held to fbc8's,
+# the SRAM input report and the hand-off SDC comparison
+G1250_OWN_DIR    = $(G1250_BUILD)/own
+G1250_OWN_CHECKS = fbc8_1250-sim-scan-final fbc8_1250-sim-reset4 fbc8_1250-sim-divider fbc8_1250-checks \
+                   fbc8_1250-check-layout fbc8_1250-check-floorplan-fbc8-bad fbc8_1250-sram-inputs fbc8_1250-hold-account \
+                   fbc8_1250-hold-account-bad fbc8_1250-flat-check-final fbc8_1250-route-gate fbc8_1250-route-gate-bad \
+                   fbc8_1250-equiv-final fbc8_1250-views-sdc-compare
+
+.PHONY: fbc8_1250-own-checks
+fbc8_1250-own-checks: own-checks-fbc8_1250
 
 # Layout, views and picture of the grade
 fbc8_1250-build:

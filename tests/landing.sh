@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# landing.sh  Landing checks of the release, ECO 1 and fbc8
+# landing.sh  Landing checks of every configuration
 # =============================================================================
 
 set -u
@@ -26,23 +26,12 @@ step() {
   fi
 }
 
-# Sign-off verdict must be PASS, OPEN or PARTIAL
-signoff_step() {
-  local name=$1
-  shift
-  step "$name" bash -c 'signoff run signoff/fbc.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
-}
-
-eco1_signoff_step() {
-  local name=$1
-  shift
-  step "$name" bash -c 'signoff run signoff/fbc_eco1.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
-}
-
-fbc8_signoff_step() {
-  local name=$1
-  shift
-  step "$name" bash -c 'signoff run signoff/fbc8.toml "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' _ "$@"
+# Sign-off verdict of a configuration (fbc, fbc_eco1, fbc8, fbc8_1250) must
+# be PASS, OPEN or PARTIAL
+config_signoff_step() {
+  local name=$1 config=$2
+  shift 2
+  step "$name" bash -c 'signoff run "signoff/$0.toml" "$@" | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' "$config" "$@"
 }
 
 # Steps that run beside the others, in order, each with its own log and
@@ -99,8 +88,8 @@ step model-check python3 model/check_model.py --quick
 
 # Lock, design, bench and coverage, and the mutants beside the rest
 step lock signoff lock
-signoff_step bench --only lock,design,bench --out build/signoff/landing-bench
-signoff_step coverage --only coverage --out build/signoff/landing-coverage
+config_signoff_step bench fbc --only lock,design,bench --out build/signoff/landing-bench
+config_signoff_step coverage fbc --only coverage --out build/signoff/landing-coverage
 start_steps mutants mutants 'signoff run signoff/fbc.toml --only mutants --out build/signoff/landing-mutants | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 
 # Derivative fbc8: its tree, the tree step's failure on a patch that
@@ -108,8 +97,13 @@ start_steps mutants mutants 'signoff run signoff/fbc.toml --only mutants --out b
 # layout then runs beside the release's, each on its own pinned threads.
 step fbc8-tree make fbc8-tree
 step fbc8-patch-scope-bad make fbc8-patch-scope-bad
-fbc8_signoff_step fbc8-bench --only lock,design,bench --out build/signoff/landing-fbc8-bench
+config_signoff_step fbc8-bench fbc8 --only lock,design,bench --out build/signoff/landing-fbc8-bench
 step fbc8-synth make fbc8-synth
+
+# Speed grade fbc8_1250: its tree and its lock, design and bench at 0.8 ns.
+# Its layout, own scripts and sign-off stay in make signoff (README).
+step fbc8_1250-tree make fbc8_1250-tree
+config_signoff_step fbc8_1250-bench fbc8_1250 --only lock,design,bench --out build/signoff/landing-fbc8_1250-bench
 start_steps fbc8 \
   fbc8-layout 'make fbc8-final' \
   fbc8-route-gate 'make fbc8-route-gate' \
@@ -135,13 +129,13 @@ step scan-shift-broken make sim-scan-broken
 step hold-account make hold-account
 step hold-account-bad make hold-account-bad
 step floorplan-check-routed make check-floorplan FLOORPLAN_ROUTED=build/flow/final/fbc.def
-signoff_step early --early build/flow/final/fbc.def --out build/signoff/landing-early
+config_signoff_step early fbc --early build/flow/final/fbc.def --out build/signoff/landing-early
 
 # ECO 1: the patched copy's lock, design and bench. The cones, the stage's
 # clock check on a moved flop, the stage itself and its checks stay in make
 # signoff (README, section on CI).
 step eco1-tree make eco1-tree
-eco1_signoff_step eco1-bench --only lock,design,bench --out build/signoff/landing-eco1-bench
+config_signoff_step eco1-bench fbc_eco1 --only lock,design,bench --out build/signoff/landing-eco1-bench
 
 # The release's mutants, and the derivative's layout to its final stage,
 # its routed-stage gate and the early sign-off on its final layout
