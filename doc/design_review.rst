@@ -448,3 +448,93 @@ account's bad run copied only part of the account's inputs and passed on
 the account's stop at a missing file, not on the planted cell. It is fixed
 in commit 199d361, and all three bad runs, made again on run full7's build,
 failed on their planted cell.
+
+6 Speed grade fbc8_1250
+=======================
+
+The speed grade fbc8_1250 of release 2.1, fbc8 at a 1.25 GHz ``clk_core``,
+was reviewed against its budgets from its plan, the requirements, the
+specification's limits, fbc8's constraints, flow settings, ECO stage script,
+run records and sign-off excerpts, and the kit's Liberty of the cells and
+SRAMs, before its first layout run. Rows G1 and G2 are its findings. Rows
+R1 and R2 are on the runs that sign off every configuration, which the
+grade joins as the fourth. No run of the grade has landed yet, so every row
+is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 32 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - fbc8's ECO stage puts a delay cell ahead of an SRAM input only where
+       its setup slack at SS is at least four times the 30 ps hold margin,
+       120 ps. The packer's paths into the output buffer SRAMs, captured on
+       ``clk_quarter`` at one core period, have 704 ps at 800 ps against
+       792 ps, and fall from about +162 ps to about +74 ps of setup, so
+       most of fbc8's SRAM delay cells are not placed. Hold there is left
+       to a repair that aims at 7.5 ps on the flow's extraction, while
+       sign-off read an SRAM clock pin 8.4 ps later, and fbc8's first
+       sign-off failed there at -2.6 ps (``wd_in[78]`` of output buffer set
+       0 bank 1), so hold at FF fails at the output buffer inputs.
+     - The grade's rule follows from the delay cell's own delay at SS and
+       the setup aim: a cell goes in where the pin keeps the ECO stage's
+       20 ps setup aim at SS with the cell in place, timed again with it.
+       HB1xp67 takes about 35 to 50 ps there, so a pin at +74 ps keeps 24
+       to 39 ps. A pin still under the margin may take a second cell on the
+       same rule, up to two an input. The 30 ps hold margin covers the
+       repair's 7.5 ps plus the 8.4 ps of fbc8's extraction difference,
+       15.9 ps (``ECO_SRAM_SETUP_AIM`` and ``ECO_SRAM_HOLD_CELLS`` in
+       ``flow/fbc8_1250.mk``).
+     - The SRAM input report of the grade's first layout run (``make
+       fbc8_1250-sram-inputs``: setup at SS and hold at FF for each SRAM
+       input group), and hold at FF in the grade's sign-off. Open: no
+       layout run of the grade has landed.
+   * - G2
+     - medium
+     - fbc8's core of 51,738.7 um2 at 63% holds 15,135.2 um2 of standard
+       cells beside 17,460.2 um2 of macros, and fbc8's netlist after the
+       scan swap takes 15,132.3 um2. A resynthesis at 800 ps only 2%
+       larger (303 um2) needs a die of about 53,220 um2 by the outline
+       rule, over the outline goal of 52,750 um2. With the die pinned it
+       starts at 63.6%, with the engine 7 fence at 65.2%, over the 65%
+       rule.
+     - The grade starts from fbc8's synthesized netlist and floorplan, with
+       the die pinned at 271.296 x 194.400 um and fbc8's fences. The time
+       is won after placement by threshold swaps at the same footprint,
+       sizing and the placement of the loop's cones, and the final netlist
+       is proved equal to fbc8's RTL.
+     - The grade's floorplan against fbc8's (``make
+       fbc8_1250-check-floorplan-fbc8``: die, starting utilization and
+       fence density) and its bad run (``make
+       fbc8_1250-check-floorplan-fbc8-bad``, a changed die must fail), and
+       the ``die_area_um2`` goal of the grade's sign-off. Open: no layout
+       run of the grade has landed.
+   * - R1
+     - low
+     - The hand-off SDC comparison ran on fbc8's views outside a release
+       run, and never on ECO 1's views. Release 1.1's ran on the views of
+       run full4 and not again on those of full5 (integration datasheet,
+       section 8). A release run can therefore hand over SDCs that no
+       comparison has timed, and the grade's carry a period of their own.
+     - ``make signoff`` runs the hand-off SDC comparison on every
+       configuration's views, release 1.1, ECO 1, fbc8 and the grade, and
+       fails if any differs.
+     - Release 2.1's run. Open: it has not landed.
+   * - R2
+     - low
+     - The loop that runs a configuration's own checks is written out once
+       for each configuration, three times in the Makefile (release 1.1,
+       ECO 1 and fbc8), and the landing script has a sign-off step of its
+       own for each of the three. The grade would make a fourth copy of
+       each, and a change made to one copy can miss the others.
+     - One list of configurations, from which ``make signoff`` and the
+       landing script take each configuration's own checks and sign-off
+       run.
+     - CI (the landing checks) and release 2.1's run. Open: neither has
+       run on the change.

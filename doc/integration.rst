@@ -542,3 +542,143 @@ and each SDC in a session of its own. Each hand-off SDC gave the same worst
 slack as the committed SDC for every path group and through all 2,136
 ports, in both modes at SS, TT and FF (``make fbc8-views-sdc-compare``). The limits of section 9 hold for the derivative as well, with its
 own global route overflow of 3 gcell edges after repair (``signoff/pending``).
+
+11 Speed grade fbc8_1250
+========================
+
+The speed grade ``fbc8_1250`` is the derivative ``fbc8`` of section 10
+closed at a 1.25 GHz ``clk_core``, for the chip's faster bin, and is
+release 2.1. It is signed off by its own configuration,
+``signoff/fbc8_1250.toml``. It keeps fbc8's function, netlist as
+synthesized, die of 271.296 x 194.400 um, core, pins, SRAM placement,
+supply pins and power grid, so the tables of section 10 on these hold for
+it, and the block keeps its slot in the chip's floorplan in every bin. Reset,
+sync, shift mode and the port list are those of sections 2.1, 3 and 5,
+counted in the same ``clk_core`` edges, which are 0.8 ns apart: the
+minimum reset of 4 cycles is 3.2 ns, and ``in_ready`` rises 34 edges after
+E0, 27.2 ns. The rate is 10.0 Gpixel/s, eight engines at one pixel each per
+core cycle, and the band latency limit stays at 204 ``clk_quarter`` cycles,
+652.8 ns at P = 64. The figures of this section are the grade's limits and
+the estimates made from fbc8's figures, before the grade's first sign-off.
+
+11.1 Clocks
+-----------
+
+The clocks of the grade are listed below with the setup and hold
+uncertainty that the block is timed with, at the SS, TT and FF corners.
+
+============ ================================ ========= ======= ====== ======
+Clock        Source                           Period    Setup   Hold   Mode
+============ ================================ ========= ======= ====== ======
+clk_core     pin ``clk_core``                 0.800 ns  24 ps   8 ps   func
+clk_half     divide-by-2 of ``clk_core``      1.600 ns  48 ps   8 ps   func
+clk_quarter  divide-by-4 of ``clk_core``      3.200 ns  96 ps   8 ps   func
+clk_scan     pin ``clk_scan``                 10.0 ns   300 ps  8 ps   shift
+============ ================================ ========= ======= ====== ======
+
+The compositor's and the memory port's divided clocks run at 625 MHz and
+312.5 MHz from the same root, and the sync rules of section 2.1 are
+unchanged. The insertion ceilings, 380 ps for ``clk_core`` and 450 ps for
+the divided clocks from the ``clk_core`` pin, and the 60 ps skew limit at
+the crossing registers are absolute and kept. The spread of the port
+registers about their mean (section 4) is held to 5% of the period, which
+is 40 ps on ``clk_core`` at 0.800 ns against 45 ps at 0.900 ns.
+
+11.2 Port timing
+----------------
+
+The port budgets are the absolute figures of the Hagondange-FBC interface,
+section 6, as for release 1.1, because the neighbors' launch and wire delays
+do not shrink with the bin. They count from the mean clock arrival at the
+port registers, as in section 4, so a shorter period leaves the block less
+of it. The part of each period that the block keeps is listed below, before
+and after the setup uncertainty, with the same part at 1.11 GHz.
+
+====== ================================ ============ =============== ============ ============== ==============
+Edge   Ports                            Clock        Budget          Block's part After setup    After setup at
+                                                                                  uncertainty    1.11 GHz
+====== ================================ ============ =============== ============ ============== ==============
+west   ``in_valid``, ``in_cfg``,        clk_half     input 0.80 ns   0.800 ns     0.752 ns       0.946 ns
+       ``in_data``
+west   ``in_ready``                     clk_half     output 0.90 ns  0.700 ns     0.652 ns       0.846 ns
+east   ``out_valid``, ``out_last``,     clk_quarter  output 1.55 ns  1.650 ns     1.554 ns       1.942 ns
+       ``out_data``
+east   ``out_ready``                    clk_quarter  input 1.70 ns   1.500 ns     1.404 ns       1.792 ns
+north  ``div_sync``                     clk_core     input 0.40 ns   0.400 ns     0.376 ns       0.473 ns
+north  ``scan_in``, ``scan_out``        clk_core     0.40 ns each    0.400 ns     0.376 ns       0.473 ns
+                                                     way
+====== ================================ ============ =============== ============ ============== ==============
+
+For ``in_ready``, the block's register must bring its output to the pin in
+1.600 - 0.900 - 0.048 = 0.652 ns, against 0.846 ns at 1.11 GHz. ``rst_n``
+must reach each reset synchronizer within one core period, 0.800 ns. The
+tester budgets of shift mode are those of section 5, on the unchanged 10 ns
+``clk_scan``. The drivers and loads of section 4 hold as they are. The
+chip's constraints must give the west ports the 1.600 ns ``clk_half``
+period and the east ports the 3.200 ns ``clk_quarter`` period, on the
+common edges that the sync sets.
+
+11.3 Power
+----------
+
+The power of the grade is an estimate from fbc8's sign-off figure, scaled
+by the clock, 1.25 / 1.11, as listed below. It leaves out the leakage of
+the LVT and SLVT cells that the grade's closure adds.
+
+=================================== ================================== ===================
+Item                                Estimate at 1.25 GHz               fbc8 at 1.11 GHz
+=================================== ================================== ===================
+power, bench workload, TT           about 89 mW, plus added leakage    78.98 mW (sign-off)
+of it in the SRAMs                  about 54.6 mW                      48.52 mW
+fakeram_256x128, IR analysis        3.4 mW per macro, 8 macros         3.0 mW
+fakeram7_64x256, IR analysis        2.3 mW per macro, 4 macros         2.0 mW
+static IR drop                      about 2.2%, limit 3%               1.87% (sign-off)
+=================================== ================================== ===================
+
+The static drop of 1.87% scales to 2.11% with the current, and about 2.2%
+is expected with the added leakage, about 15.4 mV of the 0.70 V supply
+against the 21 mV of the 3% limit. The supply pins and the grid are those
+of section 10, and the chip's grid must reach each M7 pin as in section 6.
+
+11.4 Views
+----------
+
+``make fbc8_1250-views`` writes the views of section 8 for the grade into
+its own folder, ``build/fbc8_1250/views``, from the grade's final layout.
+They are listed below.
+
+========================= ==================================================
+File                      Contents
+========================= ==================================================
+``fbc.gds``               layout, standard cells merged, SRAM cells empty
+``fbc.def``               routed layout with the supply grid
+``fbc.lef``               abstract view with outline, pins and M1 to M7
+                          blocked
+``fbc_slow.lib``          timing model, SS, 0.63 V, 100 C
+``fbc_typical.lib``       timing model, TT, 0.70 V, 25 C
+``fbc_fast.lib``          timing model, FF, 0.77 V, 0 C
+``fbc.v``                 final netlist with the scan chains stitched
+``fbc.spef``              parasitics of the routed block
+``fbc_func_slow.sdc``     function mode constraints, SS
+``fbc_func_typical.sdc``  function mode constraints, TT
+``fbc_func_fast.sdc``     function mode constraints, FF
+``fbc_shift_slow.sdc``    shift mode constraints, SS
+``fbc_shift_typical.sdc`` shift mode constraints, TT
+``fbc_shift_fast.sdc``    shift mode constraints, FF
+========================= ==================================================
+
+Each Liberty view and each SDC is written in a session of its own, as in
+section 8. The function mode's views carry the grade's clocks: the
+constraints behind each Liberty view and each hand-off SDC are read with the
+0.800 ns period and 24 ps of setup uncertainty on ``clk_core``, and the
+divided clocks at two and four times both. The views of the grade are not
+interchangeable with those of fbc8 in ``build/fbc8/views``, even where the
+outline and pins are the same, because every delay and constraint in them
+is of the grade's own layout and clocks.
+
+``make fbc8_1250-views-sdc-compare`` times each hand-off SDC of the grade
+against the committed SDC with the grade's figures, on the grade's routed
+block, for every path group and through every port, in both modes at SS,
+TT and FF, as ``make fbc8-views-sdc-compare`` does for fbc8. Release 2.1's
+run is to make this comparison on the views of every configuration (design
+review, section 6, row R1).

@@ -688,3 +688,262 @@ M7 straps at 21.6 um over the wider die. The power of the bench workload at
 TT is 78.98 mW, 48.52 mW of it in the SRAMs, against 75.82 mW in release
 1.1, and the static drop is 1.87% (13.1 mV) against the 3% limit, so the
 grid keeps the release's pitch (sign-off of run fbc8-r8).
+
+14 Speed grade fbc8_1250
+========================
+
+The chip's faster bin runs its clock controller at 1.25 GHz. The speed
+grade ``fbc8_1250`` is the derivative ``fbc8`` of release 2.0 (section 13)
+closed at a ``clk_core`` period of 800 ps, and is release 2.1. The chip's
+floorplan keeps the block's slot in every bin, so the grade keeps fbc8's
+RTL, bench, synthesized netlist, outline of 271.296 x 194.400 um, macro
+placement, pins, fences and power grid, and the time is won in the layout.
+Its tree is fbc8's, with the ``clk_core`` period of its design description
+set to 0.8 ns, so that every bench run of the grade is at 800 ps. Its layout
+settings sit on top of fbc8's (``flow/fbc8_1250.mk`` after
+``flow/fbc8.mk``), it builds in ``build/fbc8_1250``, and its sign-off
+configuration is ``signoff/fbc8_1250.toml``. Level, clocks, modes, ports,
+pins and scan chains are those of the release, and every target of the
+earlier sections and of section 13 holds for the grade unless this section
+gives another value. Releases 1.1, 1.2 and 2.0 are not changed by it.
+
+14.1 Clocks
+-----------
+
+The clocks of the grade are listed below. The setup uncertainty stays at 3%
+of each period and the hold uncertainty at 8 ps. The grade is timed at the
+release's SS, TT and FF corners with the release's 5% on-chip variation on
+cells and nets, and 10% on the SRAM macros.
+
+============ ============= ================= ================ ======
+Clock        Period        Setup uncertainty Hold uncertainty Mode
+============ ============= ================= ================ ======
+clk_core     800 ps        24 ps             8 ps             func
+clk_half     1,600 ps      48 ps             8 ps             func
+clk_quarter  3,200 ps      96 ps             8 ps             func
+clk_scan     10 ns         300 ps            8 ps             shift
+============ ============= ================= ================ ======
+
+The divided clocks stay at two and four times the core period, so their
+setup uncertainties are two and four times 24 ps. ``clk_scan`` and the shift
+mode are those of the release. The insertion ceilings (380 ps for
+``clk_core`` and 450 ps for the divided clocks, from the ``clk_core`` port),
+the 60 ps skew limit within a domain and at the crossing registers, and the
+60 ps clock slew limit at TT are absolute and are kept. ``rst_n`` must reach
+the first stage of each reset synchronizer within one core period, now
+800 ps.
+
+14.2 Rate and latency
+---------------------
+
+Each engine takes one pixel per core cycle, so eight engines at 1.25 GHz
+take 8 x 1.25 = 10.0 Gpixel/s, and a band of 1,024 x 4 = 4,096 pixels takes
+4,096 / 8 = 512 core cycles of 0.8 ns, 409.6 ns. The ports carry the same
+rate: 16 pixels per ``clk_half`` beat at 625 MHz in, and one 512-bit tile of
+32 pixels per ``clk_quarter`` cycle at 312.5 MHz out. The limits of the
+grade's bench figures are listed below.
+
+============================== ================ ============================================
+Figure                         Limit            Derivation
+============================== ================ ============================================
+Engines                        8                fbc8's tree
+Rate per engine                1.249 Gpixel/s   one pixel per 0.8 ns core cycle, 1.25
+Rate of the block              9.99 Gpixel/s    8 x 1.25 = 10.0
+Band latency at P = 64         204 cycles       ``76 + 1024 / 8`` ``clk_quarter`` cycles
+Latency spread between runs    0 cycles         the same count on every run
+============================== ================ ============================================
+
+The band latency is counted in ``clk_quarter`` cycles as in section 10, and
+its limit stays at 204 cycles, as for fbc8. The read schedule, the release
+count and the output credit limit of 45 tiles are counted in cycles and
+tiles of the unchanged RTL, so they do not depend on the period. At 3.2 ns a
+cycle, the limit is 652.8 ns, against 734.4 ns at 1.11 GHz.
+
+14.3 Port budgets
+-----------------
+
+The port budgets stay the absolute figures of section 6, because the
+neighbors' clock-to-output and wire delays do not shrink with the bin.
+Budgets count from the mean clock arrival at the port registers, so the
+block keeps the period less the budget and the setup uncertainty: for
+``in_ready``, 1.600 - 0.900 - 0.048 = 0.652 ns for the register's
+clock-to-output and the wire to the pin, against 1.800 - 0.900 - 0.054 =
+0.846 ns at 1.11 GHz. The budgets and what they leave the block are listed
+below.
+
+============================== ============ =============== ============ ============
+Ports                          Clock        Budget          At 1.25 GHz  At 1.11 GHz
+============================== ============ =============== ============ ============
+``in_valid``, ``in_cfg``,      clk_half     input 0.80 ns   0.752 ns     0.946 ns
+``in_data``
+``in_ready``                   clk_half     output 0.90 ns  0.652 ns     0.846 ns
+``out_valid``, ``out_last``,   clk_quarter  output 1.55 ns  1.554 ns     1.942 ns
+``out_data``
+``out_ready``                  clk_quarter  input 1.70 ns   1.404 ns     1.792 ns
+``div_sync``                   clk_core     input 0.40 ns   0.376 ns     0.473 ns
+============================== ============ =============== ============ ============
+
+The scan ports keep the release's budgets: 0.40 ns each way on ``clk_core``
+in function mode, which leaves 0.376 ns as for ``div_sync``, and the shift
+mode's budgets on the 10 ns ``clk_scan``.
+
+14.4 Timing budget
+------------------
+
+The reconstruct-predict loop keeps its two register stages, with the cut of
+section 8, and the grade's final netlist is proved equal to fbc8's RTL. Each
+stage is timed against one period of 800 ps less 24 ps of uncertainty, 776
+ps against 873 ps at 900 ps, so the about 690 ps of logic that section 12
+gives each stage becomes about 593 ps. The paths of section 12 at 800 ps are
+listed below.
+
+============================================ =============================== ============ ============
+Path                                         Clocks                          At 900 ps    At 800 ps
+============================================ =============================== ============ ============
+loop stage 1: predict, subtract              clk_core                        about 690 ps about 593 ps
+loop stage 2: quantize, reconstruct, clamp   clk_core                        about 690 ps about 593 ps
+line buffer read data to read register       clk_half                        1.800 ns     1.600 ns
+read register to engine row registers        clk_half to clk_core            0.900 ns     0.800 ns
+finished-pair store to packer                clk_core                        0.900 ns     0.800 ns
+packer to output buffer write data           clk_core to clk_quarter         0.900 ns     0.800 ns
+in_* to input register                       clk_half                        1.000 ns     0.800 ns
+output register to out_*                     clk_quarter                     2.050 ns     1.650 ns
+out_ready to its first register              clk_quarter                     1.900 ns     1.500 ns
+div_sync to its first register               clk_core                        0.500 ns     0.400 ns
+============================================ =============================== ============ ============
+
+The line buffer read has 1.600 ns, of which the SRAM's clock-to-output
+with its 10% derate still takes 0.240 ns. Every path within ``clk_core`` loses 97 ps: 100
+ps of period less 3 ps of uncertainty. A crossing timed at one core period
+loses the 100 ps less the drop in its capture clock's uncertainty, 97 ps
+into ``clk_core``, 94 ps into ``clk_half`` and 88 ps into ``clk_quarter``.
+Paths within ``clk_half`` and from the ``in_*`` inputs lose 200 - 6 = 194
+ps, and paths within ``clk_quarter`` and to the ``out_*`` outputs lose 400 -
+12 = 388 ps. Applied to fbc8's layout, which closed at 900 ps with +42.7 ps
+of setup at SS in sign-off, these losses give the figures below.
+
+============================================ ======== ================ ================
+Path group                                   Loss     fbc8 at 900 ps   At 800 ps
+============================================ ======== ================ ================
+loop stage 1, flow                           97 ps    +39.8 ps         about -57 ps
+loop stage 2, flow                           97 ps    +55.8 ps         about -41 ps
+packer to output buffer SRAMs                88 ps    about +162 ps    about +74 ps
+``clk_half`` and ``in_*`` paths              194 ps   about +213 ps    about +19 ps
+============================================ ======== ================ ================
+
+The loop figures are from fbc8's flow report, and the other two rows are
+estimates from its timing. The first loop stage therefore needs about 57
+ps, about 7% of its arrival, and the second about 41 ps. fbc8's repair
+stopped at its 40 ps aim, so many ``clk_core`` paths sit just above it and
+come to about 40 - 97 = -57 ps as well. The ``clk_half`` group keeps about +19 ps and is a closure group of
+its own.
+
+14.5 Constraints
+----------------
+
+The function mode's SDC, ``constraints/fbc_func.sdc``, takes the core
+period and its setup uncertainty in ps from ``FBC_CORE_PERIOD`` and
+``FBC_CORE_SETUP_UNCERTAINTY``, each from a Tcl variable or, without one,
+an environment variable of that name. Their defaults are 900 and 27, the
+release's figures, and a value that is not a positive number stops the SDC.
+The grade's sign-off modes (``signoff/fbc8_1250.modes.toml``) give 800 and
+24 to the function mode, and its layout settings export the same figures
+to every stage that reads the SDC and to the constraints of its Liberty
+views. The SDC derives the rest from them: ``clk_half`` and ``clk_quarter``
+divide ``clk_core`` by two and four, their setup uncertainties are two and
+four times the core's, the hold uncertainty stays at 8 ps, and the bound on
+``rst_n`` is one core period. The shift mode's SDC is that of the release.
+Releases 1.1, 1.2 and 2.0 set neither variable, so their constraints, and
+the layouts built with them, are those released.
+
+14.6 Closure
+------------
+
+The RTL and the synthesized netlist are not changed. The grade starts from
+fbc8's synthesized netlist and floorplan, with the die pinned at 271.296 x
+194.400 um (52,739.9 um2) and fbc8's fences. That netlist fills fbc8's core
+of 51,738.7 um2 to 63.0% with the macros (15,132.3 um2 of standard cells
+beside 17,460.2 um2), and the engine fences stand at 64.0% against the 65%
+rule. A resynthesis at 800 ps only 2% larger, 303 um2, would need a die of
+about 53,220 um2 by the outline rule of section 11, over the outline goal
+of 52,750 um2, or with the die pinned start at 63.6% with the engine 7
+fence at 65.2%, over the rule.
+
+The time is therefore won after placement, by threshold swaps, sizing and
+placement. The RVT, LVT and SLVT cells of one function share a footprint,
+so a swap changes no cell's place, and a swap from RVT to LVT or SLVT saves
+about 20 to 32% of the delay of the cells that it changes, against the 7%
+that the first loop stage needs. The timing repair of each layout stage
+swaps thresholds and sizes the cells of the critical cones, on fbc8's
+placement settings and fences.
+
+The specification's limit on the SLVT share, at most 35% of the cells, holds
+for the grade and is measured by the project's own check. The clock trees
+keep fbc8's structure and windows. The ECO stage repairs setup to 20 ps,
+against fbc8's 40 ps, because every path has lost 88 ps or more. LVT and
+SLVT cells shorten short paths as well, so the hold account's bound is set
+from fbc8's 4,219 hold cells before the first layout run: a fifth more on
+the ``clk_core`` data paths and scan hops (about 280), a third more on the
+SRAM inputs (about 620), 5,120 in all, and 180 of room, 5,300. Hold repair
+still pads nothing beyond its margin.
+
+14.7 SRAM inputs
+----------------
+
+fbc8's ECO stage puts a delay cell ahead of an SRAM input under its 30 ps
+hold margin at FF only where the pin's setup slack at SS is at least four
+times that margin, 120 ps. The packer's paths into the output buffer SRAMs
+are crossings into ``clk_quarter`` timed at one core period, which leaves
+900 - 108 = 792 ps at 900 ps and 800 - 96 = 704 ps at 800 ps, so their
+setup falls from about +162 ps to about +74 ps, under the 120 ps, and most
+of those inputs would get no cell. Hold there would be left to a repair
+that aims at 7.5 ps on the flow's extraction, while sign-off read an SRAM
+clock pin 8.4 ps later than the flow (fbc8's first sign-off read -2.6 ps of
+hold at ``wd_in[78]`` of output buffer set 0 bank 1).
+
+The grade's rule follows from the cell's own delay at SS and the setup aim
+instead. A delay cell goes in where the pin keeps the ECO stage's 20 ps
+setup aim at SS with the cell in place, and the pin is timed again with the
+cell before it is kept. The delay cell, HB1xp67, takes about 35 to 50 ps at
+SS at the SRAM inputs' slews and loads, so a pin at +74 ps keeps 24 to 39
+ps with one cell. A pin still under the margin takes a second cell on the
+same rule, which needs about 90 to 120 ps of setup before the first, and no
+input takes more than two. The rules are listed below.
+
+============================== ============================= ==============================
+Item                           fbc8                          fbc8_1250
+============================== ============================= ==============================
+Hold margin at SRAM inputs     30 ps at FF                   30 ps at FF
+A delay cell goes in where     setup at SS is 120 ps or more setup at SS stays 20 ps or more
+                                                             with the cell in place
+Cells an input                 1                             up to 2
+ECO stage setup aim            40 ps                         20 ps
+============================== ============================= ==============================
+
+The 30 ps margin covers the repair's 7.5 ps plus the 8.4 ps by which
+sign-off read an SRAM clock pin later than the flow on fbc8, 15.9 ps, with
+14.1 ps of room.
+
+14.8 Power and IR drop
+----------------------
+
+Dynamic power scales with the clock. fbc8's 78.98 mW of the bench workload
+at TT becomes 78.98 x 1.25 / 1.11, about 89 mW at 1.25 GHz, of which about
+54.6 mW in the SRAMs (48.52 mW on fbc8), plus the leakage of the LVT and
+SLVT cells that closure adds. The fixed macro power that the static IR
+analysis assumes scales from the figures at 1.11 GHz by the same factor, as
+listed below.
+
+================ ================ ================ ========
+Macro            At 1.11 GHz      At 1.25 GHz      Macros
+================ ================ ================ ========
+fakeram_256x128  3.0 mW           3.4 mW           8
+fakeram7_64x256  2.0 mW           2.3 mW           4
+all macros       32.0 mW          36.4 mW          12
+================ ================ ================ ========
+
+fbc8's static drop was 1.87% (13.1 mV) on the same grid. Scaled with the
+current, it becomes 2.11%, and with the leakage of the added cells about
+2.2% is expected, about 15.4 mV of the 0.70 V supply, under the
+specification's 3% limit (21 mV). The grid therefore keeps the pitch of
+section 13.5.
