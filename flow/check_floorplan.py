@@ -6,13 +6,15 @@
 """Checks the layout through placement against the floorplan rules.
 
 Reads the floorplan, global placement and placed DEFs, the LEFs and the
-layout settings. Prints every figure and exits 1 on any miss, or 2 when an
-input cannot be read.
+layout settings, and optionally the DEFs of a reference layout whose die,
+macros, pins and fences the layout must keep. Prints every figure and exits
+1 on any miss, or 2 when an input cannot be read.
 """
 
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -29,15 +31,42 @@ def report(name, ok, text):
 # Inputs
 # -----------------------------------------------------------------------------
 
-def read_settings(path):
-    """Plain 'export NAME = value' lines of a make file."""
+def read_settings(path, within=()):
+    """Plain 'export NAME = value' lines of a make file, with those of the
+    files it includes read at the place of their include line."""
     settings = {}
+    within = within + (os.path.abspath(path),)
     with open(path) as file:
         for line in file:
+            include = re.match(r"\s*(-include|sinclude|include)\s+(.*?)\s*$", line)
+            if include:
+                if "$(" in include.group(2):
+                    continue
+                for name in include.group(2).split():
+                    found = include_path(name, path)
+                    if found is None:
+                        if include.group(1) == "include":
+                            raise ValueError(f"{path}: no {name} to include")
+                        continue
+                    if os.path.abspath(found) in within:
+                        raise ValueError(f"{path}: {name} includes itself")
+                    settings.update(read_settings(found, within))
+                continue
             match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
             if match and "$(" not in match.group(2):
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+# Make looks for an include in its working folder. The folder of the file
+# that includes it and the one above are tried next, so that the check
+# also reads a tree's settings from outside that tree.
+def include_path(name, parent):
+    folder = os.path.dirname(os.path.abspath(parent))
+    for candidate in (name, os.path.join(folder, name), os.path.join(os.path.dirname(folder), name)):
+        if os.path.isfile(candidate):
+            return candidate
+    return None
 
 
 def read_lefs(paths):
@@ -83,9 +112,13 @@ def section(text, name):
 def read_def(path, want_nets=False):
     with open(path) as file:
         text = file.read()
-    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(
-        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die_area = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die_area:
+        raise ValueError(f"{path}: no UNITS or DIEAREA")
+    units = int(units.group(1))
+    die_dbu = [int(v) for v in die_area.groups()]
+    die = [v / units for v in die_dbu]
     rows = []
     for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
@@ -105,6 +138,7 @@ def read_def(path, want_nets=False):
         halo = re.search(r"\+\s+HALO\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", rest)
         components[name] = {
             "master": master,
+            "at": (int(place.group(2)), int(place.group(3))) if place else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None,
@@ -120,19 +154,24 @@ def read_def(path, want_nets=False):
         name, net, rest = match.groups()
         layer = re.search(r"LAYER\s+(\S+)", rest)
         place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        use = re.search(r"\+\s+USE\s+(\w+)", rest)
         pins[name] = {
             "net": net,
+            "use": use.group(1) if use else "SIGNAL",
             "layer": layer.group(1) if layer else None,
+            "at": (int(place.group(1)), int(place.group(2))) if place else None,
             "x": int(place.group(1)) / units if place else None,
             "y": int(place.group(2)) / units if place else None,
         }
 
     regions = {}
+    regions_dbu = {}
     body = section(text, "REGIONS") or ""
     for item in body.split(";"):
         match = re.match(r"\s*-\s+(\S+)\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)", item)
         if match:
-            regions[match.group(1)] = [int(v) / units for v in match.groups()[1:]]
+            regions_dbu[match.group(1)] = [int(v) for v in match.groups()[1:]]
+            regions[match.group(1)] = [v / units for v in regions_dbu[match.group(1)]]
 
     nets = {}
     if want_nets:
@@ -143,8 +182,9 @@ def read_def(path, want_nets=False):
             match = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
             if match:
                 nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
-    return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "regions": regions, "nets": nets}
+    return {"path": path, "units": units, "die": die, "die_dbu": die_dbu, "rows": rows,
+            "components": components, "pins": pins, "regions": regions, "regions_dbu": regions_dbu,
+            "nets": nets}
 
 
 # -----------------------------------------------------------------------------
@@ -238,6 +278,18 @@ def check_macros(settings, cells, placed):
            f"{edges} of {len(macros)} with the pin edge {channel:g} um or more from the die edge")
 
 
+def die_edge(pin, die, tolerance=0.5):
+    if pin["x"] <= die[0] + tolerance:
+        return "west"
+    if pin["x"] >= die[2] - tolerance:
+        return "east"
+    if pin["y"] >= die[3] - tolerance:
+        return "north"
+    if pin["y"] <= die[1] + tolerance:
+        return "south"
+    return "inside"
+
+
 def check_pins(settings, layers, placed):
     die = placed["die"]
     misses = {}
@@ -250,15 +302,7 @@ def check_pins(settings, layers, placed):
         if pin["x"] is None:
             misses[name] = "unplaced"
             continue
-        tolerance = 0.5
-        if pin["x"] <= die[0] + tolerance:
-            edge = "west"
-        elif pin["x"] >= die[2] - tolerance:
-            edge = "east"
-        elif pin["y"] >= die[3] - tolerance:
-            edge = "north"
-        else:
-            edge = "south"
+        edge = die_edge(pin, die)
         direction = layers.get(pin["layer"], "?")
         layer_ok = direction == ("VERTICAL" if want == "north" else "HORIZONTAL")
         if edge != want or not layer_ok:
@@ -482,7 +526,7 @@ def check_density(settings, cells, layout, placed):
     boxes = dict(("region " + n, b) for n, b in layout["zones"].items())
     boxes.update(("fence " + n, b) for n, b in placed["regions"].items())
     if len(placed["regions"]) != len(layout["fences"]):
-        report("fences", False, f"{len(placed['regions'])} fences in the DEF, {len(plan['fences'])} in the floorplan")
+        report("fences", False, f"{len(placed['regions'])} fences in the DEF, {len(layout['fences'])} in the floorplan")
     std = []
     blocked = []
     taps = []
@@ -517,6 +561,130 @@ def check_density(settings, cells, layout, placed):
 
 
 # -----------------------------------------------------------------------------
+# Reference layout
+# -----------------------------------------------------------------------------
+
+# Points and boxes are compared in database units, which may differ
+# between the two DEFs.
+def same_dbu(values, units, reference_values, reference_units):
+    return len(values) == len(reference_values) and all(
+        value * reference_units == other * units for value, other in zip(values, reference_values))
+
+
+def box_text(box):
+    return f"({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f})"
+
+
+def check_reference_die(layouts, reference):
+    misses = [layout for layout in layouts
+              if not same_dbu(layout["die_dbu"], layout["units"], reference["die_dbu"], reference["units"])]
+    for layout in misses:
+        print(f"      {layout['path']}: die {box_text(layout['die'])}")
+    die = reference["die"]
+    report("reference die", not misses,
+           f"{len(layouts) - len(misses)} of {len(layouts)} DEFs on the reference's die, "
+           f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+
+def check_reference_macros(cells, placed, reference):
+    def blocks(layout):
+        return {name: component for name, component in layout["components"].items()
+                if cells.get(component["master"], {}).get("class", "").startswith("BLOCK")}
+
+    def place_text(component):
+        if component["at"] is None:
+            return f"{component['master']} unplaced"
+        return f"{component['master']} at ({component['x']:.3f} {component['y']:.3f}) {component['orient']}"
+
+    mine = blocks(placed)
+    theirs = blocks(reference)
+    misses = []
+    kept = 0
+    for name in sorted(mine.keys() | theirs.keys()):
+        own = mine.get(name)
+        other = theirs.get(name)
+        if own is None:
+            misses.append(f"{name}: missing")
+        elif other is None:
+            misses.append(f"{name}: not in the reference")
+        elif (own["master"] != other["master"] or own["orient"] != other["orient"] or own["at"] is None
+              or other["at"] is None or not same_dbu(own["at"], placed["units"], other["at"], reference["units"])):
+            misses.append(f"{name}: {place_text(own)}, reference {place_text(other)}")
+        else:
+            kept += 1
+    for line in misses[:12]:
+        print(f"      {line}")
+    report("reference macros", bool(theirs) and not misses,
+           f"{kept} of {len(theirs)} macros at the reference's place and orientation, {len(misses)} missed")
+
+
+# The speed grade fbc8_1250 placed every pin at the same point as fbc8, so a
+# pin that moves at all is a miss. The largest move is printed as a figure.
+def check_reference_pins(placed, reference):
+    def signal_pins(layout):
+        return {name: pin for name, pin in layout["pins"].items()
+                if pin["use"] not in ("POWER", "GROUND") and pin["net"] not in ("VDD", "VSS")}
+
+    mine = signal_pins(placed)
+    theirs = signal_pins(reference)
+    misses = []
+    kept = 0
+    shift = 0.0
+    for name in sorted(mine.keys() | theirs.keys()):
+        own = mine.get(name)
+        other = theirs.get(name)
+        if own is None or other is None:
+            misses.append(f"{name}: {'missing' if own is None else 'not in the reference'}")
+            continue
+        if own["at"] is None or other["at"] is None:
+            misses.append(f"{name}: unplaced")
+            continue
+        edge = die_edge(own, placed["die"])
+        other_edge = die_edge(other, reference["die"])
+        if edge != other_edge or own["layer"] != other["layer"]:
+            misses.append(f"{name}: {edge} on {own['layer']}, reference {other_edge} on {other['layer']}")
+            continue
+        shift = max(shift, abs(own["x"] - other["x"]), abs(own["y"] - other["y"]))
+        if not same_dbu(own["at"], placed["units"], other["at"], reference["units"]):
+            misses.append(f"{name}: at ({own['x']:.3f} {own['y']:.3f}), reference ({other['x']:.3f} {other['y']:.3f})")
+            continue
+        kept += 1
+    for line in misses[:12]:
+        print(f"      {line}")
+    report("reference pins", bool(theirs) and not misses,
+           f"{kept} of {len(theirs)} signal pins on the reference's edge, layer and place, "
+           f"{len(misses)} missed, largest move {shift:.3f} um")
+
+
+def check_reference_fences(global_place, reference):
+    mine = global_place["regions_dbu"]
+    theirs = reference["regions_dbu"]
+    if not theirs:
+        report("reference fences", False, f"no REGIONS in {reference['path']}, "
+               "give the reference's global placement DEF")
+        return
+    if not mine:
+        report("reference fences", False, f"no REGIONS in {global_place['path']}")
+        return
+    misses = []
+    kept = 0
+    for name in sorted(mine.keys() | theirs.keys()):
+        if name not in mine:
+            misses.append(f"{name}: missing")
+        elif name not in theirs:
+            misses.append(f"{name}: not in the reference")
+        elif not same_dbu(mine[name], global_place["units"], theirs[name], reference["units"]):
+            misses.append(f"{name}: {box_text(global_place['regions'][name])}, "
+                          f"reference {box_text(reference['regions'][name])}")
+        else:
+            kept += 1
+    for line in misses[:12]:
+        print(f"      {line}")
+    report("reference fences", not misses,
+           f"{kept} of {len(theirs)} fences on the reference's boxes, {len(misses)} missed")
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -529,6 +697,9 @@ def main():
     parser.add_argument("--global", dest="global_def", required=True, help="DEF after global placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--routed", help="routed DEF, whose wiring layers are checked")
+    parser.add_argument("--reference", help="placed DEF of a layout whose die, macros and pins must be kept")
+    parser.add_argument("--reference-global", help="global placement DEF of that layout, for its fences "
+                        "(the placed DEF has none)")
     args = parser.parse_args()
 
     try:
@@ -541,6 +712,8 @@ def main():
         floorplan = read_def(args.floorplan)
         global_place = read_def(args.global_def)
         placed = read_def(args.placed, want_nets=True)
+        reference = read_def(args.reference) if args.reference else None
+        reference_global = read_def(args.reference_global) if args.reference_global else reference
         for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "SRAM_CHANNEL_MIN",
                     "SCAN_CHAINS", "SCAN_NO_TAIL", "REGION_DENSITY"):
             if key not in settings:
@@ -555,6 +728,11 @@ def main():
     check_layers(settings)
     check_scan(settings, cells, placed)
     check_density(settings, cells, layout, global_place)
+    if reference:
+        check_reference_die([floorplan, global_place, placed], reference)
+        check_reference_macros(cells, placed, reference)
+        check_reference_pins(placed, reference)
+        check_reference_fences(global_place, reference_global)
     if args.routed:
         try:
             check_routed_layers(settings, args.routed)
