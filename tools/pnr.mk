@@ -548,3 +548,19 @@ timing-plan:
 	TIMING_PLAN_FLOW=$(abspath $(TIMING_PLAN_FLOW)) TIMING_PLAN_STAGE=$(TIMING_PLAN_STAGE) TIMING_PLAN_OUT=$(abspath $(TIMING_PLAN_OUT)) \
 	  $(PNR) -threads $(NUM_CORES) -exit flow/timing_plan.tcl > $(basename $(TIMING_PLAN_OUT)).log 2>&1 || \
 	  { tail -20 $(basename $(TIMING_PLAN_OUT)).log; echo "timing-plan: failed"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Picture by threshold flavour
+# -----------------------------------------------------------------------------
+
+layout-picture-vt: $(FLOW_BUILD)/picture/fbc_vt.png
+
+$(FLOW_BUILD)/picture/fbc_vt.png: $(FINAL)/stage.txt flow/picture_vt.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/fbc.def PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_FILE=$(@D)/fbc_vt_full.png \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/picture_vt.tcl > $(@D)/picture_vt.log 2>&1 || \
+	  { tail -20 $(@D)/picture_vt.log; exit 1; }
+	@grep '^picture_vt:' $(@D)/picture_vt.log
+	$(MAGICK) $(@D)/fbc_vt_full.png -limit thread $(NUM_CORES) +dither -colors 32 PNG8:$@
+
+.PHONY: layout-picture-vt
