@@ -124,7 +124,7 @@ signoff:
 	@rm -f $(FBC8_BUILD)/build.status $(G1250_BUILD)/build.status
 	@{ if $(MAKE) --no-print-directory fbc8-synth > $(FBC8_BUILD)/synth_run.log 2>&1; then \
 	     { $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(FBC8_BUILD)/build.status; } & \
-	     { $(MAKE) --no-print-directory -o $(FBC8_SYNTH) fbc8_1250-build > $(G1250_BUILD_LOG) 2>&1; \
+	     { $(MAKE) --no-print-directory fbc8_1250-build G1250_NETLIST= > $(G1250_BUILD_LOG) 2>&1; \
 	       echo $$? > $(G1250_BUILD)/build.status; } & \
 	     wait; \
 	   else echo 1 > $(FBC8_BUILD)/build.status; echo 1 > $(G1250_BUILD)/build.status; fi; } & \
@@ -461,9 +461,14 @@ $(G1250_BUILD)/design.json: $(G1250_BUILD)/tree.sha checks/patch_scope.py
 G1250_GOALS = $(FBC8_GOALS) timing-plan layout-picture-vt sram-inputs check-floorplan-fbc8 check-floorplan-fbc8-bad
 G1250_ARGS ?=
 
+# fbc8's netlist is made first when its tree changed. Given empty on the
+# command line, which sub-makes inherit, the netlist is taken as it stands,
+# so that fbc8's tree is not made again under a run that reads it.
+G1250_NETLIST ?= $(FBC8_SYNTH)
+
 .PHONY: $(addprefix fbc8_1250-,$(G1250_GOALS)) fbc8_1250-route-gate fbc8_1250-route-gate-bad
 
-$(addprefix fbc8_1250-,$(G1250_GOALS)): fbc8_1250-%: $(FBC8_SYNTH) $(G1250_BUILD)/design.json
+$(addprefix fbc8_1250-,$(G1250_GOALS)): fbc8_1250-%: $(G1250_NETLIST) $(G1250_BUILD)/design.json
 	$(MAKE) --no-print-directory -C $(G1250_SRC) $* BUILD=$(G1250_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
 	  FBC8_FLOW=$(FBC8_ABS)/flow $(G1250_ARGS)
 
