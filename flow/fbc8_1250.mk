@@ -20,6 +20,17 @@ export FBC_CORE_SETUP_UNCERTAINTY = 24
 VARIANT_SDC_VARS = FBC_CORE_PERIOD FBC_CORE_SETUP_UNCERTAINTY
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The chain order after the tree keeps the divider flops together, and at
+# the grade's placement they came last in chain 1, so sign-off timed
+# scan_out[1] from u_divider_half/sync_apply, which the divider clocks
+# 199 ps ahead of the port registers' mean at SS, against the 40 ps port
+# skew limit (run g1250-s2). No chain ends on a divider flop either.
+export SCAN_NO_TAIL        = stage_q\[0\]|u_clocks/u_divider_
+
+# -----------------------------------------------------------------------------
 # Hold account
 # -----------------------------------------------------------------------------
 
