@@ -131,6 +131,8 @@ export SCAN_SWAP_MAP       = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 export SCAN_NO_TAIL        = stage_q\[0\]
 export SCAN_BUF_CELL       = BUFx4_ASAP7_75t_R
 export SCAN_BUF_FANOUT     = 24
+# Inverter that keeps a chain's polarity where the reorder moves its tail
+export SCAN_TAIL_INVERTER  = INVx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -79,8 +79,8 @@ proc scan_next {net tail} {
   return [list NULL {}]
 }
 
-# Flops of a chain in order, the cells on the hops between them, and the
-# chain's way out
+# Flops of a chain in order, the cells on the hops between them, the
+# chain's way out, and the cells between the tail flop and the way out
 proc scan_chain {index} {
   set block [ord::get_db_block]
   set tail [scan_tail $index]
@@ -101,7 +101,11 @@ proc scan_chain {index} {
     lappend flops $stop
     set net [scan_qn_net $stop]
   }
-  return [list $flops $cells $tail]
+  return [list $flops $cells $tail $passed]
+}
+
+proc inverter_count {cells} {
+  return [llength [lsearch -all -regexp [lmap cell $cells {[$cell getMaster] getName}] {^INV}]]
 }
 
 proc scan_centre {inst} {
@@ -285,7 +289,8 @@ proc reorder_scan_chains {count} {
   set after_length 0
   set swept 0
   for {set index 0} {$index < $count} {incr index} {
-    lassign [scan_chain $index] flops cells tail
+    lassign [scan_chain $index] flops cells tail last_hop
+    set tail_inverts [expr {[inverter_count $last_hop] % 2}]
     lassign [scan_hop_figures $flops] across length
     incr before_across $across
     incr before_length $length
@@ -312,7 +317,19 @@ proc reorder_scan_chains {count} {
     for {set position 1} {$position < [llength $order]} {incr position} {
       [[lindex $order $position] findITerm SI] connect [scan_qn_net [lindex $order [expr {$position - 1}]]]
     }
-    $tail connect [scan_qn_net [lindex $order end]]
+    # An odd count of inverters between the old tail and the way out, where
+    # one of them also drives logic and stays, would turn the chain's
+    # polarity over; an inverter at the new tail keeps it.
+    set out_net [scan_qn_net [lindex $order end]]
+    if {$tail_inverts} {
+      lassign [scan_centre [lindex $order end]] x y
+      set inverter [new_buffer [[ord::get_db] findMaster $::env(SCAN_TAIL_INVERTER)] scan_tail_inverter_$index $x $y]
+      [$inverter findITerm A] connect $out_net
+      set out_net [odb::dbNet_create [ord::get_db_block] scan_tail_inverter_${index}_net]
+      [$inverter findITerm Y] connect $out_net
+      puts "scan_order: chain $index keeps its polarity with an inverter at its new tail"
+    }
+    $tail connect $out_net
     if {[string match *dbITerm* $tail]} {
       lassign [scan_centre [lindex $order end]] x y
       [$tail getInst] setLocation $x $y
