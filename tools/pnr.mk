@@ -72,7 +72,7 @@ CTS_VARS            = CTS_BUF_LIST CTS_ROOT_BUF CTS_CLOCK_RC_LAYERS CTS_TRUNK_LA
 cts_tree_SCRIPT     = flow/cts_tree.tcl
 cts_tree_INPUTS     = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl flow/units.tcl flow/placement.tcl flow/clock_budget.tcl \
                       flow/clock_cells.tcl flow/scan_order.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/place/fbc.odb
-cts_tree_VARS       = $(LIB_VARS) $(CTS_VARS) SCAN_CHAINS SCAN_NO_TAIL $(VARIANT_CTS_VARS)
+cts_tree_VARS       = $(LIB_VARS) $(CTS_VARS) SCAN_CHAINS SCAN_NO_TAIL SCAN_TAIL_INVERTER $(VARIANT_CTS_VARS)
 
 cts_SCRIPT          = flow/cts.tcl
 cts_INPUTS          = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_BUILD)/cts_tree/fbc.odb
