@@ -502,8 +502,12 @@ fbc8_1250-check-layout:
 fbc8_1250-flat-check-final:
 	$(MAKE) --no-print-directory flat-check FINAL=$(G1250_FINAL)
 
-# The grade's final netlist against fbc8's RTL, which is its own
+# The grade's final netlist against fbc8's RTL, which is its own. The proof
+# takes its hints from the synthesis stages, which are fbc8's and go into
+# the grade's folder, since the proof reads nothing outside it.
 fbc8_1250-equiv-final:
+	rm -rf $(G1250_BUILD)/synth/stages && mkdir -p $(G1250_BUILD)/synth
+	cp -r $(FBC8_BUILD)/synth/stages $(G1250_BUILD)/synth/
 	$(MAKE) --no-print-directory fbc8_1250-equiv-place G1250_ARGS="EQUIV_STAGE=final"
 
 # Own scripts of fbc8 on the grade, with the floorplan held to fbc8's,
