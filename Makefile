@@ -110,41 +110,55 @@ flat-check-bad:
 	  if [ $$status -eq 0 ]; then echo "flat-check-bad: two modules passed"; exit 1; fi; \
 	  echo "flat-check-bad: the check failed on two modules, as it must"
 
-# Release 1.1 first, then ECO 1 on its final database in the ECO's own
-# build folder, then the derivative fbc8 and its speed grade fbc8_1250,
-# each with its own scripts and configuration. Once fbc8's netlist stands,
-# the derivative's and the grade's layouts are built beside the release's,
-# the grade on fbc8's netlist as it stands, and the sign-off runs come one
-# at a time.
+# Every configuration is built and checked by its own scripts, and the
+# sign-off runs come one at a time: release 1.1, ECO 1 on its final
+# database, the derivative fbc8 and its speed grade fbc8_1250. Once fbc8's
+# netlist stands, the derivative's and the grade's layouts are built beside
+# the release's, the grade on fbc8's netlist as it stands, and their own
+# scripts follow. ECO 1 is built and checked beside the release's own
+# scripts and sign-off run. Each job leaves its exit code in a status file.
 FBC8_BUILD_LOG  = $(FBC8_BUILD)/build.log
 G1250_BUILD_LOG = $(G1250_BUILD)/build.log
+SIGNOFF_STATUS  = $(BUILD)/signoff_status
 
 signoff:
-	@mkdir -p $(FBC8_BUILD) $(G1250_BUILD)
-	@rm -f $(FBC8_BUILD)/build.status $(G1250_BUILD)/build.status
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS) $(FBC8_BUILD) $(G1250_BUILD) $(ECO1_BUILD)
 	@{ if $(MAKE) --no-print-directory fbc8-synth > $(FBC8_BUILD)/synth_run.log 2>&1; then \
-	     { $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(FBC8_BUILD)/build.status; } & \
+	     { $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(SIGNOFF_STATUS)/fbc8.build; } & \
 	     { $(MAKE) --no-print-directory fbc8_1250-build G1250_NETLIST= > $(G1250_BUILD_LOG) 2>&1; \
-	       echo $$? > $(G1250_BUILD)/build.status; } & \
+	       echo $$? > $(SIGNOFF_STATUS)/fbc8_1250.build; } & \
 	     wait; \
-	   else echo 1 > $(FBC8_BUILD)/build.status; echo 1 > $(G1250_BUILD)/build.status; fi; } & \
+	   else echo 1 > $(SIGNOFF_STATUS)/fbc8.build; echo 1 > $(SIGNOFF_STATUS)/fbc8_1250.build; fi; \
+	   for config in fbc8 fbc8_1250; do \
+	     if [ "$$(cat $(SIGNOFF_STATUS)/$$config.build)" = 0 ]; then \
+	       $(MAKE) --no-print-directory own-checks-$$config G1250_NETLIST= > $(BUILD)/$$config/own_checks.log 2>&1; \
+	       echo $$? > $(SIGNOFF_STATUS)/$$config.own; \
+	     fi; \
+	   done; } & \
 	derivatives=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory signoff-build || { echo "signoff: the build failed"; status=1; }; \
-	if [ $$status -eq 0 ]; then \
+	if $(MAKE) --no-print-directory signoff-build; then \
+	  { if $(MAKE) --no-print-directory eco1 eco1-views > $(ECO1_BUILD)/build.log 2>&1; then \
+	      echo 0 > $(SIGNOFF_STATUS)/eco1.build; \
+	      $(MAKE) --no-print-directory own-checks-eco1 > $(ECO1_BUILD)/own_checks.log 2>&1; \
+	      echo $$? > $(SIGNOFF_STATUS)/eco1.own; \
+	    else echo 1 > $(SIGNOFF_STATUS)/eco1.build; fi; } & \
+	  eco1=$$!; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  signoff run signoff/fbc.toml $(SIGNOFF_ARGS) || status=1; \
-	  if $(MAKE) --no-print-directory eco1 eco1-views; then \
-	    $(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	  wait $$eco1; \
+	  tail -n 40 $(ECO1_BUILD)/own_checks.log 2>/dev/null; \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/eco1.build)" = 0 ]; then \
+	    [ "$$(cat $(SIGNOFF_STATUS)/eco1.own)" = 0 ] || { echo "signoff: an own check of eco1 missed"; status=1; }; \
 	    signoff run signoff/fbc_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	  else echo "signoff: the ECO 1 build failed"; status=1; fi; \
-	fi; \
+	  else echo "signoff: the ECO 1 build failed, see $(ECO1_BUILD)/build.log"; status=1; fi; \
+	else echo "signoff: the build failed"; status=1; fi; \
 	wait $$derivatives; \
 	for config in fbc8 fbc8_1250; do \
 	  folder=$(BUILD)/$$config; \
-	  tail -n 5 $$folder/build.log 2>/dev/null; \
-	  if [ "$$(cat $$folder/build.status 2>/dev/null)" = 0 ]; then \
-	    $(MAKE) --no-print-directory own-checks-$$config || status=1; \
+	  if [ "$$(cat $(SIGNOFF_STATUS)/$$config.build 2>/dev/null)" = 0 ]; then \
+	    tail -n 40 $$folder/own_checks.log; \
+	    [ "$$(cat $(SIGNOFF_STATUS)/$$config.own)" = 0 ] || { echo "signoff: an own check of $$config missed"; status=1; }; \
 	    signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	  else echo "signoff: the $$config build failed, see $$folder/build.log and $(FBC8_BUILD)/synth_run.log"; status=1; fi; \
 	done; \
