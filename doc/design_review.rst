@@ -458,8 +458,8 @@ specification's limits, fbc8's constraints, flow settings, ECO stage script,
 run records and sign-off excerpts, and the kit's Liberty of the cells and
 SRAMs, before its first layout run. Rows G1 and G2 are its findings. Rows
 R1 and R2 are on the runs that sign off every configuration, which the
-grade joins as the fourth. No run of the grade has landed yet, so every row
-is open.
+grade joins as the fourth. The last column gives what covered each row once
+the grade's runs landed (run record of the grade).
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +491,15 @@ is open.
        repair's 7.5 ps plus the 8.4 ps of fbc8's extraction difference,
        15.9 ps (``ECO_SRAM_SETUP_AIM`` and ``ECO_SRAM_HOLD_CELLS`` in
        ``flow/fbc8_1250.mk``).
-     - The SRAM input report of the grade's first layout run (``make
+     - The SRAM input report of the grade's layout (``make
        fbc8_1250-sram-inputs``: setup at SS and hold at FF for each SRAM
-       input group), and hold at FF in the grade's sign-off. Open: no
-       layout run of the grade has landed.
+       input group), and hold at FF in the grade's sign-off. Run g1250-r3
+       put 726 delay cells ahead of SRAM inputs, kept at least 113 ps of
+       setup at SS on every SRAM input and at least 13.1 ps of hold at FF
+       in the flow's extraction, and its sign-off run g1250-s3 read
+       +5.3 ps of hold at FF over the block. Closed, with 16 output buffer
+       inputs left between 13.1 and 16 ps in the flow, under the rule's
+       30 ps aim.
    * - G2
      - medium
      - fbc8's core of 51,738.7 um2 at 63% holds 15,135.2 um2 of standard
@@ -513,8 +518,11 @@ is open.
        fbc8_1250-check-floorplan-fbc8``: die, starting utilization and
        fence density) and its bad run (``make
        fbc8_1250-check-floorplan-fbc8-bad``, a changed die must fail), and
-       the ``die_area_um2`` goal of the grade's sign-off. Open: no layout
-       run of the grade has landed.
+       the ``die_area_um2`` goal of the grade's sign-off. On run g1250-r3
+       the check held the die, 12 macros, 1,068 pins and 15 fences to
+       fbc8's, with 62.99% at the start and 64.0% in the engine 7 fence,
+       the bad run failed on the wider die, and sign-off read 52,739.9 um2.
+       Closed.
    * - R1
      - low
      - The hand-off SDC comparison ran on fbc8's views outside a release
@@ -525,7 +533,10 @@ is open.
      - ``make signoff`` runs the hand-off SDC comparison on every
        configuration's views, release 1.1, ECO 1, fbc8 and the grade, and
        fails if any differs.
-     - Release 2.1's run. Open: it has not landed.
+     - Release 2.1's run. The comparison passed on the grade's views of
+       run g1250-r3 within ``make fbc8_1250-own-checks``, and ECO 1's
+       copy (``make eco1-views-sdc-compare``) is in ``make signoff``.
+       Open: release 2.1's run has not been made.
    * - R2
      - low
      - The loop that runs a configuration's own checks is written out once
@@ -536,5 +547,9 @@ is open.
      - One list of configurations, from which ``make signoff`` and the
        landing script take each configuration's own checks and sign-off
        run.
-     - CI (the landing checks) and release 2.1's run. Open: neither has
-       run on the change.
+     - CI (the landing checks) and release 2.1's run. The landing checks
+       take every configuration's sign-off step from one function, and
+       passed in CI with the grade's bench added. The Makefile's loops come
+       from one list of configurations, which ``make
+       fbc8_1250-own-checks`` ran for the grade. Open: release 2.1's run
+       has not been made.

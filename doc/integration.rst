@@ -558,8 +558,8 @@ counted in the same ``clk_core`` edges, which are 0.8 ns apart: the
 minimum reset of 4 cycles is 3.2 ns, and ``in_ready`` rises 34 edges after
 E0, 27.2 ns. The rate is 10.0 Gpixel/s, eight engines at one pixel each per
 core cycle, and the band latency limit stays at 204 ``clk_quarter`` cycles,
-652.8 ns at P = 64. The figures of this section are the grade's limits and
-the estimates made from fbc8's figures, before the grade's first sign-off.
+652.8 ns at P = 64. The measured figures of this section are those of the
+grade's layout of run g1250-r3 and its sign-off run g1250-s3.
 
 11.1 Clocks
 -----------
@@ -618,29 +618,57 @@ chip's constraints must give the west ports the 1.600 ns ``clk_half``
 period and the east ports the 3.200 ns ``clk_quarter`` period, on the
 common edges that the sync sets.
 
-11.3 Power
+The clock trees of the grade's layout are listed below at SS, from the
+project's clock check (run g1250-r3), which counts insertion from the
+``clk_core`` pin over registers, SRAMs and clock gates without the 5%
+derate.
+
+============ ================= ============= ================
+Clock        Insertion at SS   Skew at SS    Crossing skew
+============ ================= ============= ================
+clk_core     222.8 to 354.4 ps 24.6 ps       43.6 ps SS, 32.4 ps FF (to ``clk_quarter``)
+clk_half     349.5 to 369.6 ps 20.1 ps       26.9 ps SS (to ``clk_core``)
+clk_quarter  259.2 to 383.1 ps 18.3 ps
+============ ================= ============= ================
+
+11.3 Timing closure
+-------------------
+
+The grade's sign-off figures are listed below with fbc8's.
+
+=================================== ====================== ======================
+Figure                              fbc8_1250 (g1250-s3)   fbc8 (fbc8-s3)
+=================================== ====================== ======================
+setup slack at SS, function mode    +23.4 ps               +42.7 ps
+setup slack at SS, shift mode       +3,914.4 ps            +4,066.7 ps
+hold slack at FF, both modes        +5.3 ps                +5.1 ps
+hold slack at SS, both modes        +14.6 ps
+SLVT cells (project's check)        11.9% (limit 35%)      8.2%
+cells, final                        96,235                 96,103
+=================================== ====================== ======================
+
+11.4 Power
 ----------
 
-The power of the grade is an estimate from fbc8's sign-off figure, scaled
-by the clock, 1.25 / 1.11, as listed below. It leaves out the leakage of
-the LVT and SLVT cells that the grade's closure adds.
+The power of the grade's layout at TT with the bench workload is listed
+below with fbc8's, from sign-off.
 
 =================================== ================================== ===================
-Item                                Estimate at 1.25 GHz               fbc8 at 1.11 GHz
+Item                                fbc8_1250 at 1.25 GHz              fbc8 at 1.11 GHz
 =================================== ================================== ===================
-power, bench workload, TT           about 89 mW, plus added leakage    78.98 mW (sign-off)
-of it in the SRAMs                  about 54.6 mW                      48.52 mW
+power, bench workload, TT           89.95 mW                           78.98 mW
+of it in the SRAMs                  54.80 mW                           48.52 mW
+leakage                             1.78 mW
 fakeram_256x128, IR analysis        3.4 mW per macro, 8 macros         3.0 mW
 fakeram7_64x256, IR analysis        2.3 mW per macro, 4 macros         2.0 mW
-static IR drop                      about 2.2%, limit 3%               1.87% (sign-off)
+static IR drop                      1.62% (11.3 mV), limit 3%          1.87% (sign-off)
 =================================== ================================== ===================
 
-The static drop of 1.87% scales to 2.11% with the current, and about 2.2%
-is expected with the added leakage, about 15.4 mV of the 0.70 V supply
-against the 21 mV of the 3% limit. The supply pins and the grid are those
-of section 10, and the chip's grid must reach each M7 pin as in section 6.
+The estimate before the layout was 89 mW, fbc8's figure scaled by the
+clock, with 2.2% of static drop. The supply pins and the grid are those of
+section 10, and the chip's grid must reach each M7 pin as in section 6.
 
-11.4 Views
+11.5 Views
 ----------
 
 ``make fbc8_1250-views`` writes the views of section 8 for the grade into
@@ -679,6 +707,8 @@ is of the grade's own layout and clocks.
 ``make fbc8_1250-views-sdc-compare`` times each hand-off SDC of the grade
 against the committed SDC with the grade's figures, on the grade's routed
 block, for every path group and through every port, in both modes at SS,
-TT and FF, as ``make fbc8-views-sdc-compare`` does for fbc8. Release 2.1's
-run is to make this comparison on the views of every configuration (design
-review, section 6, row R1).
+TT and FF, as ``make fbc8-views-sdc-compare`` does for fbc8. On run
+g1250-r3, every path group and every one of the 2,136 port slacks of each
+mode and corner agreed within 0.1 ps. ``make signoff`` makes this
+comparison on the views of every configuration (design review, section 6,
+row R1).

@@ -42,7 +42,13 @@ fbc8-r2  98b0bc9    ECO, GDS           +41.7    0        +3.9     1 (2)      0  
 fbc8-r5  c3c8787    ECO, GDS           +41.7    0        +3.9     1 (2)      0     95,913 cells
 fbc8-r7  c3c8787    ECO, GDS           +39.4    0        +6.7     5 (5)      0     95,833 cells
 fbc8-r8  0052588    ECO, GDS           +39.3    0        +7.0     1 (3)      0     70.7%, 96,103 cells
+g1250-r1 1a30bcb    ECO, GDS           +19.6    0        +7.1     3 (6)      0     71.3%, 96,450 cells
+g1250-r2 130d0cb    ECO, GDS           +20.0    0        +6.7     5 (5)      0     71.3%, scan chain 3 inverted
+g1250-r3 770fbca    ECO, GDS           +20.0    0        +6.9     6 (4)      0     71.2%, 96,235 cells
 ======== ========== ================== ======== ======== ======== ========== ===== ========================
+
+Runs g1250-r1 to g1250-r3 are the speed grade fbc8_1250 at 800 ps, on
+fbc8's netlist and floorplan, and their record is ``fbc8_1250.rst``.
 
 The sign-off command's function checks were run on commit 55139e0 as run
 mut-e7: lines 100% (606 of 606), branches 98.7% (310 of 314), mutants 27 of
