@@ -160,8 +160,8 @@ repair margin without them. The causes were not traced further.
 
 The cells of the final layouts by threshold flavour are listed below, fill,
 decaps and taps left out. The grade has 3,561 more SLVT cells and 3,263
-fewer RVT cells than fbc8, in the engines (README, picture of section 1),
-and its SLVT share stays at a third of the 35% limit.
+fewer RVT cells than fbc8, and its SLVT share stays at a third of the 35%
+limit.
 
 =========== ================ ================
 Flavour     fbc8 (fbc8-r8)   g1250-r3
@@ -170,6 +170,13 @@ RVT         77,079 (80.2%)   73,816 (76.7%)
 LVT         11,120 (11.6%)   10,954 (11.4%)
 SLVT        7,904 (8.2%)     11,465 (11.9%)
 =========== ================ ================
+
+The picture below shows the cells of run g1250-r3 by flavour (SLVT orange,
+LVT yellow, RVT green, SRAMs purple), from ``make
+fbc8_1250-layout-picture-vt``.
+
+.. image:: ../doc/images/fbc8_1250_vt.png
+   :width: 700
 
 5 SRAM inputs
 =============
