@@ -533,10 +533,10 @@ the grade's runs landed (run record of the grade).
      - ``make signoff`` runs the hand-off SDC comparison on every
        configuration's views, release 1.1, ECO 1, fbc8 and the grade, and
        fails if any differs.
-     - Release 2.1's run. The comparison passed on the grade's views of
-       run g1250-r3 within ``make fbc8_1250-own-checks``, and ECO 1's
-       copy (``make eco1-views-sdc-compare``) is in ``make signoff``.
-       Open: release 2.1's run has not been made.
+     - Release 2.1's run. In run full8, ``make signoff`` ran the
+       comparison on the views of release 1.1, ECO 1, fbc8 and the grade,
+       ECO 1's for the first time, and every hand-off SDC timed as its
+       committed SDC in both modes at SS, TT and FF. Closed.
    * - R2
      - low
      - The loop that runs a configuration's own checks is written out once
@@ -550,6 +550,5 @@ the grade's runs landed (run record of the grade).
      - CI (the landing checks) and release 2.1's run. The landing checks
        take every configuration's sign-off step from one function, and
        passed in CI with the grade's bench added. The Makefile's loops come
-       from one list of configurations, which ``make
-       fbc8_1250-own-checks`` ran for the grade. Open: release 2.1's run
-       has not been made.
+       from one list of configurations, which run full8 ran for all four
+       configurations. Closed.

@@ -241,12 +241,44 @@ netlist to fbc8's RTL failed in the loop at first because the grade's folder
 held no synthesis stages to take hints from. With fbc8's stages copied in by
 the target (commit 89160a7), the proof passed on the same netlist.
 
-7 Not done
-==========
+7 Release run full8
+===================
 
-The release run of the issue, ``make signoff SIGNOFF_ARGS=--record`` over
-all four configurations in a fresh clone, was not made in this session. The
-hand-off SDC comparison took 25 minutes on the grade's views alone beside a
-sign-off run, which brings the estimate of the whole run to about four and a
-half hours here. The steps that it would repeat were each run on their own,
-as recorded above and in the README.
+Run full8 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit a2ed897 beside the lock folder, with ``build`` linked to an empty
+folder. It started at 14:17:39 UTC and ended with exit 0 after 12,268 s
+(3 h 24 min), and built, checked and signed off release 1.1, ECO 1, fbc8 and
+fbc8_1250 in one go (``excerpts/signoff_full8.txt``). Each configuration's
+own scripts ran beside the sign-off runs of the ones before it.
+
+=============================================== =========== =========
+Step                                            Start (UTC) Minutes
+=============================================== =========== =========
+Release 1.1 synthesis and layout to final       14:17       15.4
+fbc8 synthesis and layout to final, beside it   14:17       14.7
+fbc8_1250 layout to final, on fbc8's netlist    14:18       15.6
+Views of the three, beside each other           14:33       9.8
+ECO 1 stage and views, beside the release       14:41       13.4
+Release 1.1 own scripts                         14:41       24.6
+fbc8 and fbc8_1250 own scripts, in turn         14:43       47.0
+ECO 1 own scripts                               14:54       32.3
+Release 1.1 sign-off                            15:05       35.9
+ECO 1 sign-off                                  15:41       34.8
+fbc8 sign-off                                   16:16       40.8
+fbc8_1250 sign-off                              16:57       44.9
+=============================================== =========== =========
+
+The four sign-off runs take most of the time, one at a time. Their verdicts:
+
+* ``SIGNOFF PASS fbc: 28 passed``, release 1.1, with lock
+* ``SIGNOFF PASS fbc_eco1: 29 passed``, ECO 1, with lock
+* ``SIGNOFF PASS fbc8: 28 passed``, fbc8, with lock
+* ``SIGNOFF PASS fbc8_1250: 28 passed``, fbc8_1250, with lock
+
+Each run wrote its figures with ``--record``, and ``runs/signoff.csv`` came out byte for byte as committed: every figure of the four configurations equals that of runs full7 and g1250-s3.
+The final DEFs were those of commit c22a531 for release 1.1 (sha256
+``fa9a3f64...``), of run fbc8-r8 for fbc8 (``a380ddb1...``) and of run
+g1250-r3 for the grade (``e6e7d782...``). Every own script passed on each
+layout, with 3,740, 3,749, 4,219 and 3,135 hold cells, and the hand-off SDC
+comparison passed on the views of all four configurations in both modes at
+SS, TT and FF, ECO 1's for the first time.
