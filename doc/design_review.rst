@@ -199,7 +199,9 @@ cases below.
      - Inside the channel only every third strap column keeps its stacks.
        The overflow moved into the engines beside the channel and stays
        listed in ``signoff/pending`` at 14 edges (24 before). The static
-       drop is 1.26% against 3%.
+       drop is 1.26% against 3%. Release 1.1's final layout (runs route63q
+       and full5) leaves 21 edges, the figure that the pending row now
+       gives.
      - runs route63h to route63k (``runs/route63.rst``, section 5), and the
        static drop of run full4
    * - C4
@@ -494,7 +496,7 @@ the grade's runs landed (run record of the grade).
      - The SRAM input report of the grade's layout (``make
        fbc8_1250-sram-inputs``: setup at SS and hold at FF for each SRAM
        input group), and hold at FF in the grade's sign-off. Run g1250-r3
-       put 726 delay cells ahead of SRAM inputs, kept at least 113 ps of
+       put 658 delay cells ahead of SRAM inputs, kept at least 113 ps of
        setup at SS on every SRAM input and at least 13.1 ps of hold at FF
        in the flow's extraction, and its sign-off run g1250-s3 read
        +5.3 ps of hold at FF over the block. Closed, with 16 output buffer

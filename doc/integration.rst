@@ -495,7 +495,7 @@ Item                           fbc8
 ============================== ==========================================================
 Die                            271.296 x 194.400 um (52,739.9 um2), origin at the lower left
 Core                           (1.080, 1.080) to (270.216, 193.320) um
-Cells                          96,103 without fill, 1,057 of them delay cells at SRAM inputs
+Cells                          96,103 without fill, 1,063 of them delay cells at SRAM inputs
 Power, bench workload, TT      78.98 mW (sign-off), 48.52 mW of it in the SRAMs
 Static IR drop                 1.87%, 13.1 mV (sign-off)
 Supply pins                    M7 straps, ``VSS`` 13 from x = 2.080 to 261.280 um, ``VDD``

@@ -143,7 +143,7 @@ clk_half setup at SS         +214.6 ps        +122.3 ps        -92.3
 clk_quarter setup at SS      +162.8 ps        +79.0 ps         -83.8
 Hold at FF, both modes       +7.0 ps          +6.9 ps          -0.1
 clk_core tree at SS          358.3-373.6 ps   355.5-383.0 ps
-SRAM delay cells             1,063            726
+SRAM delay cells             1,063            658
 Hold cells (hold account)    4,219            3,135            -1,084
 ============================ ================ ================ ========
 
@@ -181,7 +181,7 @@ fbc8_1250-layout-picture-vt``.
 5 SRAM inputs
 =============
 
-The ECO stage of run g1250-r3 put 726 delay cells ahead of SRAM inputs by the
+The ECO stage of run g1250-r3 put 658 delay cells ahead of SRAM inputs by the
 grade's rule, which times each pin again with the cell in place and keeps
 the cell only where the pin holds the 20 ps setup aim at SS, and left no
 pin under its 30 ps hold margin on its own timing. The SRAM input report of
