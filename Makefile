@@ -359,22 +359,29 @@ FBC8_ARGS ?=
 $(addprefix fbc8-,$(FBC8_GOALS)): fbc8-%: $(FBC8_SYNTH)
 	$(MAKE) --no-print-directory -C $(FBC8_SRC) $* BUILD=$(FBC8_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v $(FBC8_ARGS)
 
-# The derivative's routed-stage gate names its items fbc8-flow-*, so that
-# only rows of its own in signoff/pending can stand for a miss of it.
+# A derivative's routed-stage gate names its items NAME-flow-*, so that only
+# rows of its own in signoff/pending can stand for a miss of it. Its bad run
+# sets the first fast clk_core hold slack of the final report to -1.0 ps and
+# passes only when the gate then fails. Arguments: the configuration's name
+# and its build folder.
+define route_gate_rules
+$(1)-route-gate:
+	python3 checks/route_gate.py --prefix $(1)-flow- --pending signoff/pending \
+	  --report $(2)/flow/final/report.txt --route-report $(2)/flow/route/report.txt
+
+$(1)-route-gate-bad:
+	@mkdir -p $(2)/flow/route_bad
+	sed -E '0,/^(func +clk_core +fast +hold +)[0-9.]+/s//\1-1.0/' $(2)/flow/final/report.txt > $(2)/flow/route_bad/report.txt
+	@if cmp -s $(2)/flow/final/report.txt $(2)/flow/route_bad/report.txt; then echo "$(1)-route-gate-bad: no slack was changed"; exit 1; fi
+	@python3 checks/route_gate.py --prefix $(1)-flow- --pending signoff/pending \
+	  --report $(2)/flow/route_bad/report.txt --route-report $(2)/flow/route/report.txt \
+	  > $(2)/flow/route_bad/gate.log 2>&1; status=$$$$?; grep -E '^(FAIL|route gate)' $(2)/flow/route_bad/gate.log; \
+	  if [ $$$$status -ne 1 ]; then echo "$(1)-route-gate-bad: the gate ended $$$$status, not 1"; exit 1; fi; \
+	  echo "$(1)-route-gate-bad: the gate failed on a negative hold slack, as it must"
+endef
+
 FBC8_FINAL = $(FBC8_BUILD)/flow/final
-FBC8_GATE  = python3 checks/route_gate.py --prefix fbc8-flow- --pending signoff/pending
-
-fbc8-route-gate:
-	$(FBC8_GATE) --report $(FBC8_FINAL)/report.txt --route-report $(FBC8_BUILD)/flow/route/report.txt
-
-fbc8-route-gate-bad:
-	@mkdir -p $(FBC8_BUILD)/flow/route_bad
-	sed -E '0,/^(func +clk_core +fast +hold +)[0-9.]+/s//\1-1.0/' $(FBC8_FINAL)/report.txt > $(FBC8_BUILD)/flow/route_bad/report.txt
-	@if cmp -s $(FBC8_FINAL)/report.txt $(FBC8_BUILD)/flow/route_bad/report.txt; then echo "fbc8-route-gate-bad: no slack was changed"; exit 1; fi
-	@$(FBC8_GATE) --report $(FBC8_BUILD)/flow/route_bad/report.txt --route-report $(FBC8_BUILD)/flow/route/report.txt \
-	  > $(FBC8_BUILD)/flow/route_bad/gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(FBC8_BUILD)/flow/route_bad/gate.log; \
-	  if [ $$status -ne 1 ]; then echo "fbc8-route-gate-bad: the gate ended $$status, not 1"; exit 1; fi; \
-	  echo "fbc8-route-gate-bad: the gate failed on a negative hold slack, as it must"
+$(eval $(call route_gate_rules,fbc8,$(FBC8_BUILD)))
 
 # Own scripts of the release on the derivative's netlist and layout: the
 # simulations in its copy on its RTL and bench, the rest on its stages.
@@ -486,22 +493,8 @@ $(addprefix fbc8_1250-,$(G1250_GOALS)): fbc8_1250-%: $(G1250_NETLIST) $(G1250_BU
 	$(MAKE) --no-print-directory -C $(G1250_SRC) $* BUILD=$(G1250_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
 	  FBC8_FLOW=$(FBC8_ABS)/flow $(G1250_ARGS)
 
-# The grade's routed-stage gate names its items fbc8_1250-flow-*, so that
-# only rows of its own in signoff/pending can stand for a miss of it.
 G1250_FINAL = $(G1250_BUILD)/flow/final
-G1250_GATE  = python3 checks/route_gate.py --prefix fbc8_1250-flow- --pending signoff/pending
-
-fbc8_1250-route-gate:
-	$(G1250_GATE) --report $(G1250_FINAL)/report.txt --route-report $(G1250_BUILD)/flow/route/report.txt
-
-fbc8_1250-route-gate-bad:
-	@mkdir -p $(G1250_BUILD)/flow/route_bad
-	sed -E '0,/^(func +clk_core +fast +hold +)[0-9.]+/s//\1-1.0/' $(G1250_FINAL)/report.txt > $(G1250_BUILD)/flow/route_bad/report.txt
-	@if cmp -s $(G1250_FINAL)/report.txt $(G1250_BUILD)/flow/route_bad/report.txt; then echo "fbc8_1250-route-gate-bad: no slack was changed"; exit 1; fi
-	@$(G1250_GATE) --report $(G1250_BUILD)/flow/route_bad/report.txt --route-report $(G1250_BUILD)/flow/route/report.txt \
-	  > $(G1250_BUILD)/flow/route_bad/gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(G1250_BUILD)/flow/route_bad/gate.log; \
-	  if [ $$status -ne 1 ]; then echo "fbc8_1250-route-gate-bad: the gate ended $$status, not 1"; exit 1; fi; \
-	  echo "fbc8_1250-route-gate-bad: the gate failed on a negative hold slack, as it must"
+$(eval $(call route_gate_rules,fbc8_1250,$(G1250_BUILD)))
 
 .PHONY: fbc8_1250-sim-scan-final fbc8_1250-check-layout fbc8_1250-flat-check-final fbc8_1250-equiv-final \
         fbc8_1250-build fbc8_1250-signoff
