@@ -479,7 +479,7 @@ $(G1250_BUILD)/design.json: $(G1250_BUILD)/tree.sha checks/patch_scope.py
 
 # Each target fbc8_1250-NAME runs the release's target NAME in the grade's
 # copy, on fbc8's synthesized netlist, into the grade's build folder.
-G1250_GOALS = $(FBC8_GOALS) timing-plan layout-picture-vt sram-inputs check-floorplan-fbc8 check-floorplan-fbc8-bad
+G1250_GOALS = $(FBC8_GOALS) timing-plan layout-picture-vt sram-inputs check-floorplan-fbc8 check-floorplan-fbc8-bad spef-corners
 G1250_ARGS ?=
 
 # fbc8's netlist is made first when its tree changed. Given empty on the
