@@ -1,5 +1,5 @@
 # =============================================================================
-# grade_checks.mk  Floorplan and SRAM input checks of a speed grade
+# grade_checks.mk  Floorplan and SRAM input checks and the SPEF probe of a grade
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -71,3 +71,30 @@ sram-inputs:
 	    rm -f $(SRAM_INPUTS_REPORT); exit 1; }
 	@test -s $(SRAM_INPUTS_REPORT) || { echo "$@: no $(SRAM_INPUTS_REPORT)"; exit 1; }
 	@cat $(SRAM_INPUTS_REPORT)
+
+# -----------------------------------------------------------------------------
+# One SPEF read for both corners
+# -----------------------------------------------------------------------------
+
+# Worst setup and hold of every scene of a routed stage after one read_spef,
+# after a read for each corner and after an extraction in the session
+# (flow/spef_corners.tcl), so that the stages' single read is seen to
+# annotate the fast corner too. A probe: it prints, and judges nothing.
+SPEF_CORNERS_STAGE  ?= eco
+SPEF_CORNERS_DIR    ?= $(BUILD)/spef_corners
+SPEF_CORNERS_REPORT  = $(SPEF_CORNERS_DIR)/$(SPEF_CORNERS_STAGE).txt
+
+.PHONY: spef-corners
+
+spef-corners:
+	@for file in fbc.odb fbc.spef; do \
+	  test -s $(FLOW_BUILD)/$(SPEF_CORNERS_STAGE)/$$file || { echo "$@: no $(FLOW_BUILD)/$(SPEF_CORNERS_STAGE)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(SPEF_CORNERS_DIR)
+	@rm -f $(SPEF_CORNERS_REPORT)
+	SPEF_CORNERS_STAGE=$(SPEF_CORNERS_STAGE) SPEF_CORNERS_REPORT=$(SPEF_CORNERS_REPORT) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/spef_corners.tcl > $(SPEF_CORNERS_DIR)/$(SPEF_CORNERS_STAGE).log 2>&1 || \
+	  { tail -20 $(SPEF_CORNERS_DIR)/$(SPEF_CORNERS_STAGE).log; echo "$@: failed, see $(SPEF_CORNERS_DIR)/$(SPEF_CORNERS_STAGE).log"; \
+	    rm -f $(SPEF_CORNERS_REPORT); exit 1; }
+	@test -s $(SPEF_CORNERS_REPORT) || { echo "$@: no $(SPEF_CORNERS_REPORT)"; exit 1; }
+	@cat $(SPEF_CORNERS_REPORT)
