@@ -3,9 +3,10 @@
 # =============================================================================
 
 # The stages behind routing read their extraction with one read_spef for
-# both corners. This probe times a routed stage three ways: after that one
-# read, after one read_spef -corner for each corner, and after an extraction
-# in the session. It prints the worst setup and hold slack of every scene for
+# both corners. This probe times a routed stage five ways: without
+# parasitics, after a read for the first corner alone, after that one read,
+# after one read_spef -corner for each corner, and after an extraction in
+# the session. It prints the worst setup and hold slack of every scene for
 # each, and ends with an error when a figure is missing. It judges nothing:
 # the three lines of a scene are read side by side.
 
@@ -38,6 +39,15 @@ proc scene_slacks {label} {
   }
 }
 
+# Without parasitics, and with the slow corner's alone, the fast lines show
+# what an unannotated fast corner reads.
+reread_constraints
+scene_slacks none
+
+read_spef -corner [lindex $::env(CORNERS) 0] $spef
+reread_constraints
+scene_slacks first_only
+
 read_spef $spef
 reread_constraints
 scene_slacks one_read
@@ -53,7 +63,7 @@ reread_constraints
 scene_slacks extracted
 
 set file [open $out_file w]
-puts $file "Worst slack by scene of stage $stage (ps): one read_spef for all corners, one read_spef -corner each, extraction in the session"
+puts $file "Worst slack by scene of stage $stage (ps): no parasitics, the first corner's alone, one read_spef for all corners, one read_spef -corner each, extraction in the session"
 puts $file ""
 puts $file [format "%-12s %-8s %-6s %10s  %s" read scene check slack endpoint]
 foreach line $lines {

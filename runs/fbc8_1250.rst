@@ -206,6 +206,19 @@ the margin for the 8.4 ps by which sign-off read an SRAM clock pin later
 than the flow on fbc8 is kept with about 5 ps to spare. Sign-off read
 +5.3 ps of hold at FF over the whole block and +14.6 ps at SS.
 
+The ECO stage reads the route stage's SPEF once for both corners, and a
+flow that does so may leave the fast corner without parasitics. The probe
+``make fbc8_1250-spef-corners`` times the ECO stage of run g1250-r3 five
+ways (``excerpts/spef_corners_fbc8_1250.txt``). Without parasitics, or with
+the slow corner's alone, the fast corner reads -33.8 ps of hold at
+``u_out_port`` ``out_data[0]``. After the stage's one read it reads +6.94
+ps at an engine 5 tile register, the same to the hundredth as after one
+read for each corner and after an extraction in the session. The slow
+corner reads +19.98 ps of setup and +14.45 ps of hold in all three. So the
+one read annotates both corners, and the 8.4 ps by which sign-off read an
+SRAM clock pin later than the flow on fbc8 does not come from it. The
+cause of that difference was not traced.
+
 6 Sign-off
 ==========
 
