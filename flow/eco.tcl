@@ -159,18 +159,11 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, both modes" $setup $
 # sign-off extraction. It runs only where something misses; a second
 # round would need a fresh extraction of the first, so it is a second run of
 # this stage on its result.
-# SRAM inputs whose hold slack at FF falls short of the given margin, in
-# either mode, get a delay cell in front, ahead of the hold repair. The
-# sign-off timing puts the SRAM clock pins up to 6 ps later than this
-# extraction, and its hold slack at an SRAM input up to 8 ps lower, against
-# about 2 ps at the registers (run route63o), and the rerouting after the
-# repair moved one more by 6 ps (run route63p). A pin with too little setup
-# slack at SS for the cell is left to the repair.
-proc sram_hold_cells {margin cell} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
+
+# Timer pins of every connected SRAM data, address and control input
+proc sram_input_pins {} {
   set pins {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
@@ -180,26 +173,52 @@ proc sram_hold_cells {margin cell} {
       }
     }
   }
+  return $pins
+}
+
+# SRAM inputs whose hold slack at FF is under the margin in either mode, by
+# name, in the order of their slack
+proc sram_inputs_short {margin} {
+  set pins [sram_input_pins]
   set short [dict create]
   foreach path_end [find_timing_paths -path_delay min -to $pins -scenes {fast shift_fast} \
                       -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1 -slack_max $margin] {
     dict set short [get_full_name [$path_end pin]] [$path_end pin]
   }
+  return $short
+}
+
+# A delay cell sram_hold_INDEX at the pin, between the pin and its net. It
+# returns the cell, its output net and the pin's former net, so that the
+# caller can take it back.
+proc put_sram_hold_cell {iterm master index} {
+  set net [$iterm getNet]
+  lassign [box_centre $iterm] x y
+  set buffer [new_buffer $master sram_hold_$index $x $y]
+  set out [odb::dbNet_create [ord::get_db_block] sram_hold_${index}_net]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $iterm connect $out
+  return [list $buffer $out $net]
+}
+
+# SRAM inputs whose hold slack at FF falls short of the given margin, in
+# either mode, get a delay cell in front, ahead of the hold repair. The
+# sign-off timing puts the SRAM clock pins up to 6 ps later than this
+# extraction, and its hold slack at an SRAM input up to 8 ps lower, against
+# about 2 ps at the registers (run route63o), and the rerouting after the
+# repair moved one more by 6 ps (run route63p). A pin with too little setup
+# slack at SS for the cell is left to the repair.
+proc sram_hold_cells {margin cell} {
+  set master [[ord::get_db] findMaster $cell]
   set added 0
-  dict for {name pin} $short {
+  dict for {name pin} [sram_inputs_short $margin] {
     set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes {slow shift_slow} -group_path_count 1] 0]
     if {$setup eq "" || [$setup slack] * 1e12 < 4 * $margin} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    lassign [box_centre $iterm] x y
-    set buffer [new_buffer $master sram_hold_$added $x $y]
-    set out [odb::dbNet_create $block sram_hold_${added}_net]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $iterm connect $out
+    put_sram_hold_cell [sta::sta_to_db_pin $pin] $master $added
     incr added
   }
   return $added
@@ -221,41 +240,17 @@ proc pin_slack {pin delay scenes} {
 }
 
 proc sram_hold_cells_timed {margin cell setup_aim cells_per_pin} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
-        lappend pins [timer_pin $iterm]
-      }
-    }
-  }
-  set short [dict create]
-  foreach path_end [find_timing_paths -path_delay min -to $pins -scenes {fast shift_fast} \
-                      -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1 -slack_max $margin] {
-    dict set short [get_full_name [$path_end pin]] [$path_end pin]
-  }
   set added 0
   set left 0
-  dict for {name pin} $short {
+  dict for {name pin} [sram_inputs_short $margin] {
     set iterm [sta::sta_to_db_pin $pin]
     for {set count 0} {$count < $cells_per_pin} {incr count} {
       set hold [pin_slack $pin min {fast shift_fast}]
       if {$hold eq "NA" || $hold >= $margin} {
         break
       }
-      set net [$iterm getNet]
-      lassign [box_centre $iterm] x y
-      set buffer [new_buffer $master sram_hold_$added $x $y]
-      set out [odb::dbNet_create $block sram_hold_${added}_net]
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $out
-      $iterm connect $out
+      lassign [put_sram_hold_cell $iterm $master $added] buffer out net
       set setup [pin_slack $pin max {slow shift_slow}]
       if {$setup eq "NA" || $setup < $setup_aim} {
         $iterm disconnect
