@@ -130,6 +130,13 @@ full6    a653bab    route63q,    SIGNOFF PASS for both configurations; release 1
 full7    f3b8e47    route63q,    SIGNOFF PASS for all three configurations, from an
                     eco1,        empty build folder in 144 minutes; release 2.0
                     fbc8-r8
+full8    a2ed897    route63q,    SIGNOFF PASS for all four configurations, from an
+                    eco1,        empty build folder in 204 minutes; release 2.1
+                    fbc8-r8,
+                    g1250-r3
+full9    0fdd899    the same     SIGNOFF PASS for all four configurations, from an
+                                 empty build folder in 172 minutes, after the
+                                 ECO stage's procedures were shared
 ======== ========== ============ ===========================================
 
 The records are:
@@ -147,6 +154,8 @@ The records are:
 * ``signoff_full5.rst``, ``make signoff`` from a clean checkout, release 1.1
 * ``eco1.rst``, ECO 1 and its sign-off in run full6, release 1.2
 * ``fbc8.rst``, the derivative fbc8, its layout runs and run full7, release 2.0
+* ``fbc8_1250.rst``, the speed grade fbc8_1250, its timing plan, layout
+  runs and runs full8 and full9, release 2.1
 
 The fbc8 runs are the eight-engine derivative of release 2.0, each in its
 own build folder, and their record is ``fbc8.rst``. The commit named holds

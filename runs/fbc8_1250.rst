@@ -295,3 +295,30 @@ g1250-r3 for the grade (``e6e7d782...``). Every own script passed on each
 layout, with 3,740, 3,749, 4,219 and 3,135 hold cells, and the hand-off SDC
 comparison passed on the views of all four configurations in both modes at
 SS, TT and FF, ECO 1's for the first time.
+
+8 Run full9 at the last commit
+==============================
+
+Commits after release 2.1 changed the ECO stage's script (its two SRAM
+delay-cell procedures now share their pin search and cell insertion), the
+Makefile's routed-stage gates and the landing script, and added the SPEF
+probe. Run full9 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
+of commit 0fdd899 beside the lock folder, with ``build`` linked to an empty
+folder, with nothing else of the project running. It started at 19:26:26
+UTC and ended with exit 0 after 10,335 s (2 h 52 min)
+(``excerpts/signoff_full9.txt``). The three layouts reached their final
+stages by 19:40, and the four sign-off runs ended at 20:42, 21:14, 21:47
+and 22:18 UTC:
+
+* ``SIGNOFF PASS fbc: 28 passed``, release 1.1, with lock
+* ``SIGNOFF PASS fbc_eco1: 29 passed``, ECO 1, with lock
+* ``SIGNOFF PASS fbc8: 28 passed``, fbc8, with lock
+* ``SIGNOFF PASS fbc8_1250: 28 passed``, fbc8_1250, with lock
+
+Every own script passed on each configuration, with 3,740, 3,749, 4,219
+and 3,135 hold cells and the hand-off SDC comparison on all four sets of
+views. The final DEFs were byte for byte those of run full8
+(``fa9a3f64...``, ``a380ddb1...``, ``e6e7d782...``, and ECO 1's
+``01939859...``), and ``runs/signoff.csv`` came out unchanged after
+``--record``: the grade read +23.4 ps of setup at SS, +5.3 ps of hold at
+FF, 89.95 mW and 1.62% of drop, as in runs g1250-s3 and full8.
