@@ -3,9 +3,9 @@
 # =============================================================================
 
 # Read in the grade's copy of the tree, whose variant.mk names it. The grade
-# is fbc8 at a 1.25 GHz core clock (architecture plan, section on the speed
-# grade): fbc8's settings come first, and each setting below replaces one of
-# them or adds one, with its reason.
+# is fbc8 at a 1.25 GHz core clock (specification, section 14): fbc8's
+# settings come first, and each setting below replaces one of them or adds
+# one, with its reason.
 include flow/fbc8.mk
 
 # -----------------------------------------------------------------------------

@@ -49,7 +49,7 @@ min    = 0.001
 
 # Power of the bench workload: the layout of run fbc8-r2 read 78.97 mW at
 # sign-off, against release 1.1's 75.82 mW, for one engine more and the
-# full rate. The final layout (run fbc8-r7) adds 803 delay cells ahead of
+# full rate. The final layout (run fbc8-r8) adds 1,063 delay cells ahead of
 # SRAM inputs and two tap repeaters, and the goal leaves 1 mW over run
 # fbc8-r2 for them.
 [[goal]]
