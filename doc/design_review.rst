@@ -554,3 +554,132 @@ the grade's runs landed (run record of the grade).
        passed in CI with the grade's bench added. The Makefile's loops come
        from one list of configurations, which run full8 ran for all four
        configurations. Closed.
+
+7 Spare cells and ECO 2
+=======================
+
+The spare cells and ECO 2 of release 2.2 were reviewed at limits, errors
+and mode changes and against the budgets, from their plan, now section 15
+of the specification, the requirements, the input port's RTL, the
+floorplan and ECO stage scripts, the grade's settings, sign-off
+configurations and run record, and the sign-off command's notes on frozen
+checks, ECOs and spares. Rows M1 to M5 are its findings. Rows R3 to R5 came
+from the review of release 2.1 and are answered in release 2.2. The last
+column gives the test or run that covers each row, and where that has not
+run yet it gives the test that will cover it, after "Open:".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 32 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - An incremental reroute on the routed base also moves neighbouring
+       nets and the clock trunks, and the clocks run on M4 to M7. The input
+       register bits that would feed a term for P not 0
+       (``beat_data[14:8]``) also carry line buffer write data east over
+       the SRAMs on M6, so destroying their wires removes M6 and V5 shapes.
+       Either way ECO 2 would change masks that it must hold.
+     - The changed nets are routed alone. In a session from the base's DEF
+       every untouched net is held as special wiring, only the changed
+       nets are routed, up to M5, and their wiring is spliced back into the
+       DEF. The difference takes P from the existing decode inside the
+       input strip. The held layers, M6, M7, V5 and V6 at least, and the
+       bound on rerouted nets come from the trial route and are committed
+       before the run that they judge.
+     - Open: the frozen check of ECO 2's sign-off
+       (``signoff/fbc8_1250_eco2.toml``) with base_layers and the held
+       layers.
+   * - M2
+     - high, partly accepted
+     - The base with spares needs every mask, because the spares are placed
+       and legalized among the grade's cells, so release 2.2 cannot be a
+       metal-only change of release 2.1. The base also takes release 2.1's
+       place in the checkout.
+     - Release 2.2 is an all-layer base revision of the grade with spares,
+       and ECO 2 is a metal-only change of that base. The base is ECO 2's
+       frozen design, and its tree and scripts stay as they are once ECO 2
+       starts. Release 2.1 is rebuilt at its own commit. A sixth
+       configuration to keep its layout in the checkout was not taken,
+       because it would add about 40 minutes to every release run for a
+       layout that no later work starts from.
+     - Open: the release run of the five configurations from an empty
+       build folder, and ECO 2's frozen check against the base's final
+       DEF.
+   * - M3
+     - medium
+     - A copy of the fan-in cones of the 27 changed registers
+       (``pending_band_pairs``, 7 bits, ``pending_release``, 9,
+       ``beats_left``, 8, and ``completing_ahead``, 3) rebuilds the
+       release-table lookup, the decrements and the compares. Its hold
+       muxes alone need 16 to 24 AO22 cells from as many groups, and the
+       input strip holds few groups. Left ungated, ``pending_after`` loads
+       a beat count of 255, that of a 256-beat band, for a band of 128
+       beats after a P = 0 packet at a band start with P = 32 pending.
+     - The change is a difference on the base netlist of about seven gates,
+       a term for P not 0 gated by the existing packet decode on the
+       existing selects, and ``pending_after`` is part of it. Every fence
+       or strip holds at least four groups, and a group takes about
+       1.3 um2 (specification, section 15.1).
+     - Open: the bench case of a P = 0 packet at a band start with P = 32
+       pending, the spare report of the base and of ECO 2, and the
+       equivalence of ECO 2's final netlist to the resynthesized patched
+       RTL.
+   * - M4
+     - medium
+     - Spare flops left off the chains break the rule that every flop is
+       on one of the 16 chains, and a later change that uses one needs a
+       new clock sink, which the frozen clock tree rejects.
+     - The spare flops are scan flops, inserted before scan stitching and
+       the clock trees and without dont_touch. Each is stitched into a
+       chain and clocked from its region's tree, with D tied low.
+     - Open: the scan shift through the 16 chains of the base and of ECO 2,
+       with the chain lengths in the record.
+   * - M5
+     - medium
+     - CI's 36 steps take 1,545 s here. The landing machine ran CI at 1.37
+       times a clean run here (1,860 s against 1,356 s), so they take about
+       35 minutes there, over the 30-minute aim, before ECO 2's checks are
+       added.
+     - The grade's layout, its routed-stage gate and its early sign-off
+       move from CI to ``make signoff``. A clean CI run here stays under
+       about 1,300 s with ECO 2's lock, design and bench checks added.
+     - Open: a timed clean CI run here and the landing's own figure, in
+       the README.
+   * - R3
+     - medium
+     - The README was about 37,000 characters, with three pictures and five
+       release sections, where the requirements ask for a short one.
+     - The README keeps to about 10,000 characters. It gives what the
+       design is, one picture, one table of targets with a column for each
+       signed-off configuration and the run of each figure, a table of
+       releases, what is open, how to build and test, and where the tools
+       are described. The release sections move to a release document in
+       ``doc/``.
+     - Open: a reading of the README as a new user would read it.
+   * - R4
+     - low
+     - The power goal's comment in ``signoff/fbc8.toml`` named run fbc8-r7
+       and 803 delay cells, where fbc8's final layout is run fbc8-r8 with
+       1,063. ``flow/fbc8_1250.mk`` cited an architecture plan, where the
+       project's document is the specification, section 14.
+     - Both comments are corrected, and no build input changes.
+     - Open: the final DEFs of release 1.1, ECO 1 and fbc8, rebuilt
+       unchanged in the release run.
+   * - R5
+     - low
+     - Sign-off read an SRAM clock pin of fbc8 8.4 ps later than the flow,
+       and the cause was not traced. The SPEF probe of release 2.1 showed
+       that it does not come from the ECO stage's one read of parasitics
+       (run record of the grade, section 5). ECO 2 can repair hold only
+       with spare delay cells, so the flow must predict sign-off's hold.
+     - The difference is traced on one pin through the flow's and
+       sign-off's reports (extraction, pin load, derate and clock path),
+       and its cause is written in the record.
+     - Open: hold at FF of the grade with spares and of ECO 2, the flow's
+       against sign-off's, in the run record.
