@@ -37,7 +37,7 @@ check-floorplan-fbc8-bad: check-fbc8-flow place
 	@if cmp -s $(FLOW_BUILD)/place/fbc.def $(CHECK_BAD_FBC8)/fbc.def; then echo "$@: no die was widened"; exit 1; fi
 	@$(PYTHON) flow/check_floorplan.py --config flow/config.mk $(if $(FBC_VARIANT),flow/$(FBC_VARIANT).mk) --regions $(FLOW_BUILD)/floorplan/regions.json \
 	  --lefs $(PICTURE_LEFS) --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
-	  --global $(FLOW_BUILD)/global_place/fbc.def --placed $(CHECK_BAD_FBC8)/fbc.def $(FBC8_REFERENCE) \
+	  --global $(FLOW_BUILD)/$(SCAN_STITCH_FROM)/fbc.def --placed $(CHECK_BAD_FBC8)/fbc.def $(FBC8_REFERENCE) \
 	  > $(CHECK_BAD_FBC8)/check.log 2>&1; status=$$?; grep -E '^(FAIL|check_floorplan)' $(CHECK_BAD_FBC8)/check.log; \
 	  if [ $$status -ne 1 ]; then echo "$@: the check ended $$status on a wider die, not 1"; exit 1; fi; \
 	  if ! grep -q '^FAIL  reference die ' $(CHECK_BAD_FBC8)/check.log; then \

@@ -52,9 +52,19 @@ global_place_INPUTS = flow/setup.tcl $(PNR_STEPS) flow/units.tcl flow/fences.tcl
                       $(FLOW_BUILD)/scan_swap/fbc.odb $(FLOW_BUILD)/floorplan/regions.tcl
 global_place_VARS   = $(LIB_VARS) PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN OR_SEED
 
+# Spare groups go in after global placement where a variant lists them, and
+# scan stitching then starts from that stage.
+spares_SCRIPT       = flow/spares.tcl
+spares_INPUTS       = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl $(FLOW_BUILD)/global_place/fbc.odb \
+                      $(FLOW_BUILD)/floorplan/regions.tcl
+spares_VARS         = $(LIB_VARS) SPARE_GROUP SPARE_PITCH SPARE_MIN_GROUPS SPARE_MIN_CELLS SPARE_SKIP_FENCES \
+                      SPARE_FAST_REGIONS SPARE_TIE_CELL SPARE_TIE_PIN
+
+export SCAN_STITCH_FROM = $(if $(SPARE_GROUP),spares,global_place)
+
 scan_stitch_SCRIPT  = flow/scan_stitch.tcl
-scan_stitch_INPUTS  = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl $(FLOW_BUILD)/global_place/fbc.odb
-scan_stitch_VARS    = SCAN_CHAINS SCAN_NO_TAIL SCAN_BUF_CELL SCAN_BUF_FANOUT
+scan_stitch_INPUTS  = flow/setup.tcl $(PNR_STEPS) flow/clock_roots.tcl $(FLOW_BUILD)/$(SCAN_STITCH_FROM)/fbc.odb
+scan_stitch_VARS    = SCAN_CHAINS SCAN_NO_TAIL SCAN_BUF_CELL SCAN_BUF_FANOUT SCAN_STITCH_FROM
 
 place_SCRIPT        = flow/detail_place.tcl
 place_INPUTS        = flow/setup.tcl $(PNR_STEPS) flow/placement.tcl flow/timing_report.tcl $(SDC_FILE) \
@@ -96,7 +106,7 @@ eco_VARS            = $(ROUTE_VARS) ECO_CLOCK_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_M
 # A derivative's own ECO settings, none in the release
 eco_VARS           += $(VARIANT_ECO_VARS)
 
-PNR_STAGES = floorplan macros grid scan_swap global_place scan_stitch place cts_trial cts_tree cts route eco
+PNR_STAGES = floorplan macros grid scan_swap global_place spares scan_stitch place cts_trial cts_tree cts route eco
 
 $(foreach stage,$(SDC_STAGES),$(eval $(stage)_VARS += $$(VARIANT_SDC_VARS)))
 
@@ -120,7 +130,8 @@ $(FLOW_BUILD)/macros/inputs.sha:       $(FLOW_BUILD)/floorplan/fbc.odb
 $(FLOW_BUILD)/grid/inputs.sha:         $(FLOW_BUILD)/macros/fbc.odb
 $(FLOW_BUILD)/scan_swap/inputs.sha:    $(FLOW_BUILD)/grid/fbc.odb
 $(FLOW_BUILD)/global_place/inputs.sha: $(FLOW_BUILD)/scan_swap/fbc.odb
-$(FLOW_BUILD)/scan_stitch/inputs.sha:  $(FLOW_BUILD)/global_place/fbc.odb
+$(FLOW_BUILD)/spares/inputs.sha:       $(FLOW_BUILD)/global_place/fbc.odb
+$(FLOW_BUILD)/scan_stitch/inputs.sha:  $(FLOW_BUILD)/$(SCAN_STITCH_FROM)/fbc.odb
 $(FLOW_BUILD)/place/inputs.sha:        $(FLOW_BUILD)/scan_stitch/fbc.odb
 $(FLOW_BUILD)/cts_trial/inputs.sha:    $(FLOW_BUILD)/place/fbc.odb
 $(FLOW_BUILD)/cts_tree/inputs.sha:     $(FLOW_BUILD)/place/fbc.odb
@@ -235,7 +246,7 @@ $(FLOW_BUILD)/picture/fbc_routed.png: $(FINAL)/stage.txt $(FLOW_BUILD)/floorplan
 	$(MAGICK) $(@D)/fbc_routed_full.png -limit thread $(NUM_CORES) +dither -colors 64 PNG8:$@
 
 CHECK_DEFS = --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
-             --global $(FLOW_BUILD)/global_place/fbc.def \
+             --global $(FLOW_BUILD)/$(SCAN_STITCH_FROM)/fbc.def \
              --placed $(FLOW_BUILD)/place/fbc.def
 
 # With FLOORPLAN_ROUTED set to a routed DEF, its wiring layers are checked too.
@@ -256,7 +267,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place/fbc.odb
 	@if cmp -s $(FLOW_BUILD)/place/fbc.def $(CHECK_BAD)/fbc.def; then echo "check-floorplan-bad: no macro was turned"; exit 1; fi
 	@$(PYTHON) flow/check_floorplan.py --config flow/config.mk $(if $(FBC_VARIANT),flow/$(FBC_VARIANT).mk) --regions $(FLOW_BUILD)/floorplan/regions.json \
 	  --lefs $(PICTURE_LEFS) --floorplan $(FLOW_BUILD)/floorplan/fbc.def \
-	  --global $(FLOW_BUILD)/global_place/fbc.def --placed $(CHECK_BAD)/fbc.def \
+	  --global $(FLOW_BUILD)/$(SCAN_STITCH_FROM)/fbc.def --placed $(CHECK_BAD)/fbc.def \
 	  > $(CHECK_BAD)/check.log 2>&1; status=$$?; cat $(CHECK_BAD)/check.log; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan-bad: the check ended $$status on a turned macro, not 1"; exit 1; fi; \
 	  echo "check-floorplan-bad: the check failed on the turned macro, as it must"
