@@ -166,6 +166,45 @@ signoff:
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spares by function and region, used and free, on a layout with spare
+# groups (SPARE_GROUP of the variant). With SPARE_REPORT_START set to the
+# base's DEF, a spare removed, added or moved since then fails too.
+SPARE_REPORT_DEF   ?= $(FLOW_BUILD)/final/fbc.def
+SPARE_REPORT_DIR   ?= $(BUILD)/spare_report
+SPARE_REPORT_NAME  ?= final
+SPARE_REPORT_START ?=
+SPARE_REPORT_ARGS   = --regions $(FLOW_BUILD)/floorplan/regions.json --lefs $(PICTURE_LEFS) --group "$(SPARE_GROUP)" \
+                      --tie-pin $(SPARE_TIE_PIN) --min-groups $(SPARE_MIN_GROUPS) --skip-fences '$(SPARE_SKIP_FENCES)'
+
+.PHONY: spare-report spare-report-bad
+
+spare-report:
+	@test -n "$(SPARE_GROUP)" || { echo "$@: the variant has no SPARE_GROUP"; exit 1; }
+	@mkdir -p $(SPARE_REPORT_DIR)
+	@python3 checks/spare_report.py --def $(SPARE_REPORT_DEF) $(SPARE_REPORT_ARGS) \
+	  $(if $(SPARE_REPORT_START),--start $(SPARE_REPORT_START)) > $(SPARE_REPORT_DIR)/$(SPARE_REPORT_NAME).txt; \
+	  status=$$?; cat $(SPARE_REPORT_DIR)/$(SPARE_REPORT_NAME).txt; exit $$status
+
+# The same report on a copy of the DEF in which one input of a spare NAND2
+# has left its tie net and joined no other must fail on that spare.
+SPARE_BAD_CELL = spare_in_port_00_nand2_0
+
+spare-report-bad:
+	@test -n "$(SPARE_GROUP)" || { echo "$@: the variant has no SPARE_GROUP"; exit 1; }
+	@mkdir -p $(SPARE_REPORT_DIR)/bad
+	sed 's/( $(SPARE_BAD_CELL) A )//' $(SPARE_REPORT_DEF) > $(SPARE_REPORT_DIR)/bad/fbc.def
+	@if cmp -s $(SPARE_REPORT_DEF) $(SPARE_REPORT_DIR)/bad/fbc.def; then echo "$@: no pin was taken off"; exit 1; fi
+	@python3 checks/spare_report.py --def $(SPARE_REPORT_DIR)/bad/fbc.def $(SPARE_REPORT_ARGS) \
+	  > $(SPARE_REPORT_DIR)/bad/report.txt 2>&1; status=$$?; grep -E '^(FAIL|spare_report)' $(SPARE_REPORT_DIR)/bad/report.txt; \
+	  if [ $$status -ne 1 ]; then echo "$@: the report ended $$status, not 1"; exit 1; fi; \
+	  if ! grep -q '^FAIL  $(SPARE_BAD_CELL): inputs 1 tied, 0 driven of 2' $(SPARE_REPORT_DIR)/bad/report.txt; then \
+	    echo "$@: the report failed, but not on $(SPARE_BAD_CELL)"; exit 1; fi; \
+	  echo "$@: the report failed on the half-tied spare, as it must"
+
+# -----------------------------------------------------------------------------
 # ECO 1: frame-first flag on the release 1.1 layout
 # -----------------------------------------------------------------------------
 
@@ -479,7 +518,8 @@ $(G1250_BUILD)/design.json: $(G1250_BUILD)/tree.sha checks/patch_scope.py
 
 # Each target fbc8_1250-NAME runs the release's target NAME in the grade's
 # copy, on fbc8's synthesized netlist, into the grade's build folder.
-G1250_GOALS = $(FBC8_GOALS) timing-plan layout-picture-vt sram-inputs check-floorplan-fbc8 check-floorplan-fbc8-bad spef-corners
+G1250_GOALS = $(FBC8_GOALS) timing-plan layout-picture-vt sram-inputs check-floorplan-fbc8 check-floorplan-fbc8-bad spef-corners \
+              spare-report spare-report-bad
 G1250_ARGS ?=
 
 # fbc8's netlist is made first when its tree changed. Given empty on the
@@ -523,7 +563,7 @@ G1250_OWN_DIR    = $(G1250_BUILD)/own
 G1250_OWN_CHECKS = fbc8_1250-sim-scan-final fbc8_1250-sim-reset4 fbc8_1250-sim-divider fbc8_1250-checks \
                    fbc8_1250-check-layout fbc8_1250-check-floorplan-fbc8-bad fbc8_1250-sram-inputs fbc8_1250-hold-account \
                    fbc8_1250-hold-account-bad fbc8_1250-flat-check-final fbc8_1250-route-gate fbc8_1250-route-gate-bad \
-                   fbc8_1250-equiv-final fbc8_1250-views-sdc-compare
+                   fbc8_1250-equiv-final fbc8_1250-views-sdc-compare fbc8_1250-spare-report fbc8_1250-spare-report-bad
 
 .PHONY: fbc8_1250-own-checks
 fbc8_1250-own-checks: own-checks-fbc8_1250
@@ -536,3 +576,48 @@ fbc8_1250-build:
 
 fbc8_1250-signoff:
 	signoff run signoff/fbc8_1250.toml $(SIGNOFF_ARGS)
+
+# -----------------------------------------------------------------------------
+# ECO 2: P = 0 keeps the stripe width, metal-only on the grade (release 2.2)
+# -----------------------------------------------------------------------------
+
+# The patch applies to a copy of the grade's tree, so that the grade's
+# sources, scripts and layout stay the base that ECO 2 starts from. The
+# copy keeps the grade's variant and its 0.8 ns clock.
+.PHONY: fbc8_1250_eco2-tree fbc8_1250_eco2-synth
+
+ECO2_PATCH  = eco/eco2.patch
+ECO2_BUILD ?= $(BUILD)/fbc8_1250_eco2
+ECO2_SRC    = $(ECO2_BUILD)/src
+ECO2_ABS    = $(abspath $(ECO2_BUILD))
+ECO2_SYNTH  = $(ECO2_BUILD)/synth/fbc.v
+
+fbc8_1250_eco2-tree: $(ECO2_BUILD)/design.json
+
+$(ECO2_BUILD)/tree.sha: pnr-force $(G1250_BUILD)/tree.sha
+	@mkdir -p $(@D)
+	@sha256sum $(ECO2_PATCH) $(G1250_BUILD)/tree.sha > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "fbc8_1250_eco2-tree: sources changed"; fi
+
+$(ECO2_BUILD)/design.json: $(ECO2_BUILD)/tree.sha $(G1250_BUILD)/design.json
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	tar -C $(G1250_SRC) --exclude=./tests/cases --exclude=./build -cf - . | tar -xf - -C $(ECO2_SRC)
+	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO2_PATCH)
+	cd $(ECO2_SRC) && mkdir -p tests/cases && python3 model/gen_cases.py > /dev/null && python3 model/check_model.py --quick
+	$(call tree_design_json,$(ECO2_SRC),$@)
+	@echo "fbc8_1250_eco2-tree: $(ECO2_SRC) holds the grade's tree with $(ECO2_PATCH)"
+
+# The patched RTL is synthesized in the copy with the grade's settings; the
+# result is the reference that ECO 2's final netlist is proved equal to.
+fbc8_1250_eco2-synth: $(ECO2_SYNTH)
+
+$(ECO2_SYNTH): $(ECO2_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) synth BUILD=$(ECO2_ABS)
+
+# Simulations of the patched copy, on its RTL and bench
+ECO2_SIM_GOALS = sim-bench sim-verilator sim-reset4 sim-divider
+
+.PHONY: $(addprefix fbc8_1250_eco2-,$(ECO2_SIM_GOALS))
+
+$(addprefix fbc8_1250_eco2-,$(ECO2_SIM_GOALS)): fbc8_1250_eco2-%: $(ECO2_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) $* BUILD=$(ECO2_ABS)

@@ -215,6 +215,8 @@ Bits        Field   Meaning
 94:92       KMAP3   exponent for activity class 3
 =========== ======= ==================================================
 
+ECO 2 of release 2.2 changes the meaning of P = 0 (section 15.2).
+
 A packet takes effect at the first band that starts after it. A band starts
 with its first pixel beat. A packet that arrives inside a band waits for the
 next band, and a second packet before that band replaces the first.
@@ -947,3 +949,221 @@ current, it becomes 2.11%, and with the leakage of the added cells about
 2.2% is expected, about 15.4 mV of the 0.70 V supply, under the
 specification's 3% limit (21 mV). The grid therefore keeps the pitch of
 section 13.5.
+
+15 Release 2.2: spare cells and ECO 2
+=====================================
+
+Release 2.2 is the speed grade fbc8_1250 with spare cells in its layout, and
+ECO 2 made on it. The spare cells go into the grade's layout as a new base
+revision, which needs every mask and is signed off at the specification's
+limits for the grade. ECO 2, a small change of function, is then made on
+that base as a metal-only change, with no cell added, moved, resized or
+removed. The base with spares is ECO 2's frozen design. Its tree and layout scripts stay as
+they are once ECO 2 starts, so that a build from the checkout gives the
+database that ECO 2 starts from. The base takes the place of release 2.1's
+layout in the checkout, and release 2.1 is rebuilt at its own commit.
+Level, clocks, modes, ports, pins and the 16 scan chains are those of
+section 14, and every target of the earlier sections holds for the base and
+for ECO 2 unless this section gives another value. Releases 1.1, 1.2 and
+2.0 are not changed.
+
+15.1 Spare cells
+----------------
+
+Spare cells stand in groups. A group holds the cells listed below, chosen
+for the changes that a configuration decode, a control path or a datapath
+bit usually needs.
+
+========= ===== ============== ==============================================
+Cell      Count Size           Function
+========= ===== ============== ==============================================
+NAND2     2     xp5            two-input NAND
+NOR2      2     xp33           two-input NOR
+INV       2     x1             inverter
+AOI22     1     xp5            AND-OR-invert of two pairs
+OAI22     1     xp5            OR-AND-invert of two pairs
+XOR2      1     xp5            two-input XOR
+AO22      1     x1             AND-OR of two pairs, the mux form of the netlist
+BUFx4f    1     x4             buffer, for load and setup repair
+HB1xp67   1     xp67           delay cell, for hold repair
+SDFHx1    1     x1             scan flop
+TIELO     1     x1             low tie for the group's inputs
+Total     14
+========= ===== ============== ==============================================
+
+Each function takes its smallest size, so a group takes 4.97 um of a
+0.27 um row, 1.34 um2. The logic spares (NAND2 to BUFx4f) are LVT in the
+fences timed on ``clk_core`` at 800 ps (the engines, the packer and the
+gather stage), and RVT elsewhere. The delay cell, the flop and the tie are
+RVT everywhere, as the hold cells and the flops of the netlist are.
+
+Groups stand on a grid of about 25 x 25 um over the standard-cell area. A
+fence is cut into tiles of about 25 um on a side, with more tiles along its
+longer side until it holds four, and a group goes to the centre of each
+tile. Outside the fences each 25 um tile of a zone that holds 60 cells or
+more takes a group, at the cell nearest to their centroid, so that the
+group lands among the logic that it serves and never under a macro. The
+input strip (about 3.2 x 192 um) takes eight groups, each wrapped over two
+rows. The two divider fences (3 x 3 um, sized to their own few cells) hold
+no group, and the groups around them serve them. The spares are inserted
+after global placement and legalized with the other cells, so the fence
+density is measured with them in place and must stay within the 65% of
+section 11. The starting utilization stays that of fbc8's netlist, 62.99%,
+and the spares' area is reported beside it.
+
+Spare gates are dont_touch, so that repair neither sizes nor removes them.
+Their inputs are tied to the group's TIELO, and their outputs are left
+open. The spare flops are inserted before scan stitching and the clock
+trees, and are not dont_touch, because the tree builder stops on a
+dont_touch flop. Each spare flop is stitched into one of the 16 scan chains
+and clocked from the clock net of the nearest flop of its region, so it
+hangs on that flop's leaf of the tree, with D tied low. Every flop thus
+stays on one of the 16 chains, and a later change that uses a spare flop
+needs no new clock connection. The clock net of each spare flop is listed
+in the spare stage's report (``spares.txt``). Note that a flop on the leaf
+of a clock gate captures only while that gate is enabled, so a change that
+needs a free-running register must take a flop on an ungated leaf.
+
+The base holds 82 groups, 1,148 cells and 110.0 um2, 0.62% of the
+standard-cell area after global placement (0.21% of the core). The groups
+per region are listed below. The worst fence density after insertion is
+64.4% (the input strip), and the engine fences stand at 63.8 to 64.3%.
+
+=============================== ======
+Region                          Groups
+=============================== ======
+Engines 0 to 5, each            4
+Engines 6 and 7, each           6
+Gather stage                    4
+Packer                          4
+Distributor                     4
+Input strip                     8
+Output port                     4
+West zone, outside the fences   6
+Middle zone, outside the fences 8
+East zone, outside the fences   8
+Total                           82
+=============================== ======
+
+The spare report lists the spares by function and region, used and free,
+for the base and for ECO 2, and fails on a group that is not complete, on
+a spare that is partly connected, and on a fence with fewer than four
+groups.
+
+The base is closed again at the grade's settings of release 2.1. It keeps
+the grade's goals, the timing goals in both modes, and the hold account's
+bound, and every own script of the grade runs on it. The goals are listed
+below with the figures of release 2.1's layout (run g1250-r3 and its
+sign-off run g1250-s3).
+
+============================== ================= ==================
+Figure                         Goal              Release 2.1
+============================== ================= ==================
+Setup at SS                    +15 ps or more    +23.4 ps
+Hold at FF                     +1 ps or more     +5.3 ps
+Power, bench workload          92 mW at most     89.95 mW
+Hold cells, hold account       5,300 at most     3,135
+============================== ================= ==================
+
+15.2 ECO 2
+----------
+
+In releases 1.1 to 2.1 a configuration packet with P = 0 sets the stripe to
+64 pairs (1,024 pixels). A driver that rewrites only the budget and the
+quantizer tables between frames leaves P at 0, and then gets a 1,024-pixel
+stripe. After ECO 2 a packet with P = 0 leaves the stripe width as it
+stands. The band after it takes the width that it would have taken without
+that packet. That is the width of an earlier packet still pending, or else
+the width in force, which is 64 pairs after reset. P over 64 still means
+64, and the packet's other fields, FS included, act as before. A band
+therefore takes the width of the last packet before it whose P is not 0, or
+64 pairs when no such packet has come since reset.
+
+The cases are listed below, with the width of the band that starts after
+the packets in releases 1.1 to 2.1 and after ECO 2. A packet inside a band
+never changes that band (section 4).
+
+============================================================ =================== ====================================
+Input                                                        Releases 1.1 to 2.1 ECO 2
+============================================================ =================== ====================================
+FS with P = 32, then P = 0 before each later band            32, then 64 pairs   32 pairs in every band
+FS with P = 0 as the first packet after reset                64 pairs            64 pairs
+P = 32, then P = 0, both between the same two bands          64 pairs            32 pairs, with the budget and tables
+                                                                                 of the P = 0 packet
+P = 32 inside a band, then P = 0 after its completing beat   64 pairs            32 pairs, completing on its 128th
+                                                                                 beat
+FS with P = 0 inside a band of 32 pairs, no packet pending   64 pairs            32 pairs, the partial band discarded
+                                                                                 and FF set in tile 0 as before
+P = 0 inside a band of 32 pairs, no packet pending           64 pairs            32 pairs
+P = 16, then P = 0 in the next beat                          64 pairs            16 pairs
+P = 0, then P = 16 in the next beat                          16 pairs            16 pairs
+P from 65 to 127                                             64 pairs            64 pairs
+============================================================ =================== ====================================
+
+The change lies in the input port's configuration decode, on ``clk_half``
+(1,600 ps at the grade). The three signals that take the packet's width
+only when P is not 0 are listed below. No register is added.
+
+==================== ===== ==========================================================
+Signal               Bits  After ECO 2
+==================== ===== ==========================================================
+pending_band_pairs   7     loads the packet's width only when P is not 0
+pending_release      9     loads the release count of that width only when P is not 0
+pending_after        7     the packet's width when P is not 0, else pending_band_pairs
+==================== ===== ==========================================================
+
+``pending_after`` sets the beat count (``beats_left``) of a band that
+starts in the packet's cycle, which is the case for a packet taken while
+the port stands at the start of a band. Left ungated, a packet with P = 0
+taken there with P = 32 pending would load a count of 255, that of a
+256-beat band, for a band of 128 beats.
+
+The RTL, the model and the bench change through ``eco/eco2.patch``, which
+is applied to a copy of the grade's tree. ECO 2 builds in
+``build/fbc8_1250_eco2``, and its sign-off configuration is
+``signoff/fbc8_1250_eco2.toml``. The patched bench adds directed cases for
+P = 0, and the locked bench runs must pass unchanged on the copy, at 10.0
+Gpixel/s and the grade's band latency.
+
+In the layout the change is a difference on the base netlist, not a copy
+of the changed registers' cones. A term for P not 0, gated by the existing
+packet decode, acts on the existing selects of the three groups. A first
+count gives about seven gates (three NOR2, two NAND2, an INV and an AO22).
+Each gate is mapped onto the nearest free spare cell of its function and
+takes P from the existing decode inside the input strip. The spares that
+are used leave the tie net, and the loads that move are cut from their old
+drivers, which stay in place. Setup and hold are repaired only with spare
+buffers and delay cells and by routing, because any sizing would change the
+base layers. The final netlist is proved equal to the resynthesized patched
+RTL. The changed paths are within ``clk_half``, whose group kept +122.3 ps
+of setup at SS in the flow on release 2.1's layout (run g1250-r3).
+
+15.3 Masks
+----------
+
+When the router reroutes nets on a routed database, it also moves
+neighbouring nets and the clock trunks, and the clocks run on M4 to M7. The
+changed nets of ECO 2 are therefore routed alone. In a session from the
+base's DEF every untouched net is held as special wiring, the changed nets
+are routed up to M5, and their wiring is spliced back into the DEF. The
+layers of the block and what ECO 2 does on each are listed below.
+
+================================== ==================================================
+Layers                             ECO 2
+================================== ==================================================
+Base layers, cells and fill        held, with no cell added, moved, resized or removed
+M1 to M5, V1 to V4                 wiring of the changed nets, every other net held
+M6, M7, V5, V6                     held
+================================== ==================================================
+
+ECO 2 changes the masks of at most M1 to M5 and V1 to V4, and the
+block draws nothing above M7. The trial route of ECO 2 shows which of these
+layers the changed nets need, and every layer that they leave alone is held
+as well. The layers held beside M6, M7, V5 and V6 are
+@@TBD:held layers@@.
+
+The frozen table of ECO 2's sign-off configuration starts from the base's
+final DEF and keeps the base layers, ports, pins, pin order, outline and
+clock tree, with the held layers. Its goals allow no cell added, removed,
+moved or resized and at most the trial route's count of rerouted nets, and
+keep the timing and power goals of section 15.1.

@@ -559,6 +559,16 @@ def check_density(settings, cells, layout, placed):
         print(f"      {name:<24} {density:5.1f}%  {area:8.1f} of {free:8.1f} um2")
     report("density", worst <= limit, f"worst {worst:.1f}% after global placement, limit {limit:g}%")
 
+    # Spare groups count in the densities above, and apart from the netlist's
+    # starting utilization
+    spares = [cells[c["master"]] for n, c in placed["components"].items()
+              if n.startswith("spare_") and c["master"] in cells]
+    if spares:
+        area = sum(cell["width"] * cell["height"] for cell in spares)
+        used = sum(a for x, y, a in std)
+        print(f"      spares {len(spares):>5} cells  {area:8.1f} um2, {100.0 * area / used:.2f}% of the standard-cell "
+              f"area, beside the starting utilization")
+
 
 # -----------------------------------------------------------------------------
 # Reference layout

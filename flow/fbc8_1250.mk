@@ -67,3 +67,30 @@ export ECO_SRAM_SETUP_AIM  = $(ECO_SETUP_MARGIN)
 export ECO_SRAM_HOLD_CELLS = 2
 
 VARIANT_ECO_VARS = ECO_SRAM_SETUP_AIM ECO_SRAM_HOLD_CELLS
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups for a later metal-only change (specification, section 15.1): the
+# gates that a decode, control or datapath fix usually needs, a buffer and a
+# delay cell for its repair, and a scan flop, all on one tie cell. @ takes
+# the region's threshold. Sizes are the smallest of each function, so that a
+# group is about 5 um of row.
+export SPARE_GROUP        = nand2 NAND2xp5_ASAP7_75t_@ 2 nor2 NOR2xp33_ASAP7_75t_@ 2 inv INVx1_ASAP7_75t_@ 2 \
+                            aoi22 AOI22xp5_ASAP7_75t_@ 1 oai22 OAI22xp5_ASAP7_75t_@ 1 xor2 XOR2xp5_ASAP7_75t_@ 1 \
+                            ao22 AO22x1_ASAP7_75t_@ 1 buf BUFx4f_ASAP7_75t_@ 1 delay HB1xp67_ASAP7_75t_R 1 \
+                            flop SDFHx1_ASAP7_75t_R 1
+export SPARE_TIE_CELL     = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_PIN      = L
+
+# A group a tile of about 25 x 25 um, and at least four a fence. Outside the
+# fences a tile takes one where it holds 60 cells or more, which keeps four
+# or more in each of the three zones and about 80 groups in all.
+export SPARE_PITCH        = 25
+export SPARE_MIN_GROUPS   = 4
+export SPARE_MIN_CELLS    = 60
+export SPARE_SKIP_FENCES  = _divider$$
+
+# Regions timed on clk_core take LVT logic spares
+export SPARE_FAST_REGIONS = engine0 engine1 engine2 engine3 engine4 engine5 engine6 engine7 gather packer

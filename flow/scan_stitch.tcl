@@ -5,7 +5,7 @@
 source flow/setup.tcl
 source flow/clock_roots.tcl
 
-load_stage global_place
+load_stage $::env(SCAN_STITCH_FROM)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 

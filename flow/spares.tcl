@@ -164,11 +164,16 @@ proc nearest_clock {x y box} {
   return [[$best findITerm CLK] getNet]
 }
 
-# Rows by their lower edge, with their start, orientation and site width
+# Rows by their lower edge, with their orientation and site width. Rows cut
+# by macros share a site grid, so the westmost start aligns them all.
 set rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set rows [$box yMin] [list [$box xMin] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
+  set floor [$box yMin]
+  if {[dict exists $rows $floor] && [lindex [dict get $rows $floor] 0] <= [$box xMin]} {
+    continue
+  }
+  dict set rows $floor [list [$box xMin] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
 }
 set row_floors [lsort -integer [dict keys $rows]]
 
