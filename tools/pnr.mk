@@ -575,3 +575,58 @@ $(FLOW_BUILD)/picture/fbc_vt.png: $(FINAL)/stage.txt flow/picture_vt.tcl
 	$(MAGICK) $(@D)/fbc_vt_full.png -limit thread $(NUM_CORES) +dither -colors 32 PNG8:$@
 
 .PHONY: layout-picture-vt
+
+# -----------------------------------------------------------------------------
+# ECO 2 on the speed grade's final database, metal only
+# -----------------------------------------------------------------------------
+
+# The edits connect spare cells of the base (ECO2_BASE, the grade's flow
+# folder) and move loads; the changed nets are then routed alone in a
+# scratch session that holds every other net as special wiring, and their
+# wiring is spliced back into the edited DEF. The chain reruns when the
+# hash of its scripts, settings, edits or base changes.
+ECO2_BASE      ?=
+ECO2_EDITS     ?=
+ECO2_TOP_LAYER ?= M5
+ECO2_STAGE      = $(FLOW_BUILD)/eco2
+ECO2_SHARED     = floorplan/regions.tcl floorplan/regions.json floorplan/fbc.def global_place/fbc.def spares/fbc.def \
+                  spares/spares.txt place/fbc.v place/fbc.def scan_stitch/chains.txt cts_tree/trunk_nets.txt cts/fbc.def \
+                  route/fbc.v route/report.txt eco/fbc.v eco/hold_account
+
+eco2_INPUTS = flow/eco2_edit.tcl flow/eco2_route.tcl flow/eco2_final.tcl flow/eco2_wiring.py flow/setup.tcl \
+              flow/route_steps.tcl $(PNR_STEPS) $(SDC_FILE) $(ECO2_EDITS) $(ECO2_BASE)/final/fbc.odb
+eco2_VARS   = $(LIB_VARS) MIN_ROUTING_LAYER ECO2_TOP_LAYER DRT_THREADS DRT_TIME_LIMIT RCX_RULES
+
+.PHONY: eco2 eco2-check-base
+
+eco2-check-base:
+	@test -n "$(ECO2_BASE)" -a -n "$(ECO2_EDITS)" || { echo "eco2: give ECO2_BASE and ECO2_EDITS"; exit 1; }
+	@test -s $(ECO2_BASE)/final/fbc.odb || { echo "eco2: no $(ECO2_BASE)/final/fbc.odb"; exit 1; }
+
+$(ECO2_STAGE)/inputs.sha: pnr-force eco2-check-base
+	@mkdir -p $(@D)
+	@{ $(foreach var,$(eco2_VARS),printf '%s=%s\n' '$(var)' '$($(var))';) sha256sum $(eco2_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: inputs changed"; fi
+
+$(ECO2_STAGE)/fbc.odb: $(ECO2_STAGE)/inputs.sha
+	@echo "eco2: edits on $(ECO2_BASE)/final/fbc.odb"
+	@start=$$(date +%s); mkdir -p $(FLOW_BUILD)/eco2_route; \
+	ECO2_BASE=$(ECO2_BASE) ECO2_EDITS=$(ECO2_EDITS) $(PNR) -threads $(NUM_CORES) -exit flow/eco2_edit.tcl \
+	  > $(FLOW_BUILD)/eco2_route/edit.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco2_route/edit.log; rm -f $@; exit 1; }; \
+	grep '^eco2:' $(FLOW_BUILD)/eco2_route/edit.log; \
+	$(PYTHON) flow/eco2_wiring.py hold --def $(FLOW_BUILD)/eco2_edit/fbc.def --changed $(FLOW_BUILD)/eco2_edit/changed_nets.txt \
+	  --tech-lef $(TECH_LEF) --out $(FLOW_BUILD)/eco2_route/held.def || { rm -f $@; exit 1; }; \
+	ECO2_HELD_DEF=$(FLOW_BUILD)/eco2_route/held.def ECO2_ROUTED_DEF=$(FLOW_BUILD)/eco2_route/routed.def \
+	ECO2_ROUTE_DRC=$(FLOW_BUILD)/eco2_route/drc.rpt ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco2_route.tcl > $(FLOW_BUILD)/eco2_route/route.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/eco2_route/route.log; rm -f $@; exit 1; }; \
+	$(PYTHON) flow/eco2_wiring.py splice --def $(FLOW_BUILD)/eco2_edit/fbc.def --routed $(FLOW_BUILD)/eco2_route/routed.def \
+	  --changed $(FLOW_BUILD)/eco2_edit/changed_nets.txt --out $(FLOW_BUILD)/eco2_route/spliced.def || { rm -f $@; exit 1; }; \
+	ECO2_SPLICED_DEF=$(FLOW_BUILD)/eco2_route/spliced.def $(PNR) -threads $(NUM_CORES) -exit flow/eco2_final.tcl \
+	  > $(@D)/eco2.log 2>&1 || { tail -20 $(@D)/eco2.log; rm -f $@; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+	@for file in $(ECO2_SHARED); do mkdir -p $(FLOW_BUILD)/$$(dirname $$file); cp -r $(ECO2_BASE)/$$file $(FLOW_BUILD)/$$file; done
+	@echo "eco2: done in $$(cat $(@D)/runtime.txt)"
+
+eco2: $(ECO2_STAGE)/report.txt $(ECO2_STAGE)/fbc.gds
+	$(call publish,eco2)
