@@ -134,8 +134,11 @@ proc spare_master {cell flavor} {
   return $master
 }
 
-# Clock of a spare flop: the net of the nearest scan flop of its region, so
-# that the tree builder hangs it on that flop's leaf.
+# Clock of a spare flop: the net of the nearest scan flop of its region,
+# followed up through clock gates to the region's ungated clock, so that the
+# spare runs free like the netlist's ungated flops. On a gated leaf its
+# state would hang on the gate's enable, which no equivalence proof can
+# settle for a register that the RTL does not have.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -161,7 +164,15 @@ proc nearest_clock {x y box} {
   if {$best eq "NULL"} {
     error "spares: no flop near $x $y"
   }
-  return [[$best findITerm CLK] getNet]
+  set net [[$best findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver] ||
+        ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
 }
 
 # Rows by their lower edge, with their orientation and site width. Rows cut
