@@ -65,7 +65,7 @@ signoff-build:
 # Own scripts of each configuration, run in turn with a log each. The
 # configurations and their lists are given once, here and in the sections
 # of the ECO, the derivative and the speed grade.
-CONFIGS = release eco1 fbc8 fbc8_1250
+CONFIGS = release eco1 fbc8 fbc8_1250 fbc8_1250_eco2
 
 release_OWN_CHECKS   = $(OWN_CHECKS)
 release_OWN_DIR      = $(OWN_DIR)
@@ -75,6 +75,8 @@ fbc8_OWN_CHECKS      = $(FBC8_OWN_CHECKS)
 fbc8_OWN_DIR         = $(FBC8_OWN_DIR)
 fbc8_1250_OWN_CHECKS = $(G1250_OWN_CHECKS)
 fbc8_1250_OWN_DIR    = $(G1250_OWN_DIR)
+fbc8_1250_eco2_OWN_CHECKS = $(ECO2_OWN_CHECKS)
+fbc8_1250_eco2_OWN_DIR    = $(ECO2_OWN_DIR)
 
 .PHONY: $(addprefix own-checks-,$(CONFIGS))
 
@@ -119,17 +121,22 @@ flat-check-bad:
 # scripts and sign-off run. Each job leaves its exit code in a status file.
 FBC8_BUILD_LOG  = $(FBC8_BUILD)/build.log
 G1250_BUILD_LOG = $(G1250_BUILD)/build.log
+ECO2_BUILD_LOG  = $(ECO2_BUILD)/build.log
 SIGNOFF_STATUS  = $(BUILD)/signoff_status
 
 signoff:
-	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS) $(FBC8_BUILD) $(G1250_BUILD) $(ECO1_BUILD)
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS) $(FBC8_BUILD) $(G1250_BUILD) $(ECO2_BUILD) $(ECO1_BUILD)
 	@{ if $(MAKE) --no-print-directory fbc8-synth > $(FBC8_BUILD)/synth_run.log 2>&1; then \
 	     { $(MAKE) --no-print-directory fbc8-build > $(FBC8_BUILD_LOG) 2>&1; echo $$? > $(SIGNOFF_STATUS)/fbc8.build; } & \
 	     { $(MAKE) --no-print-directory fbc8_1250-build G1250_NETLIST= > $(G1250_BUILD_LOG) 2>&1; \
 	       echo $$? > $(SIGNOFF_STATUS)/fbc8_1250.build; } & \
 	     wait; \
 	   else echo 1 > $(SIGNOFF_STATUS)/fbc8.build; echo 1 > $(SIGNOFF_STATUS)/fbc8_1250.build; fi; \
-	   for config in fbc8 fbc8_1250; do \
+	   if [ "$$(cat $(SIGNOFF_STATUS)/fbc8_1250.build)" = 0 ]; then \
+	     $(MAKE) --no-print-directory fbc8_1250_eco2-build G1250_NETLIST= > $(ECO2_BUILD_LOG) 2>&1; \
+	     echo $$? > $(SIGNOFF_STATUS)/fbc8_1250_eco2.build; \
+	   else echo 1 > $(SIGNOFF_STATUS)/fbc8_1250_eco2.build; fi; \
+	   for config in fbc8 fbc8_1250 fbc8_1250_eco2; do \
 	     if [ "$$(cat $(SIGNOFF_STATUS)/$$config.build)" = 0 ]; then \
 	       $(MAKE) --no-print-directory own-checks-$$config G1250_NETLIST= > $(BUILD)/$$config/own_checks.log 2>&1; \
 	       echo $$? > $(SIGNOFF_STATUS)/$$config.own; \
@@ -154,7 +161,7 @@ signoff:
 	  else echo "signoff: the ECO 1 build failed, see $(ECO1_BUILD)/build.log"; status=1; fi; \
 	else echo "signoff: the build failed"; status=1; fi; \
 	wait $$derivatives; \
-	for config in fbc8 fbc8_1250; do \
+	for config in fbc8 fbc8_1250 fbc8_1250_eco2; do \
 	  folder=$(BUILD)/$$config; \
 	  if [ "$$(cat $(SIGNOFF_STATUS)/$$config.build 2>/dev/null)" = 0 ]; then \
 	    tail -n 40 $$folder/own_checks.log; \
@@ -614,10 +621,68 @@ fbc8_1250_eco2-synth: $(ECO2_SYNTH)
 $(ECO2_SYNTH): $(ECO2_BUILD)/design.json
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) synth BUILD=$(ECO2_ABS)
 
-# Simulations of the patched copy, on its RTL and bench
-ECO2_SIM_GOALS = sim-bench sim-verilator sim-reset4 sim-divider
+# Each target fbc8_1250_eco2-NAME runs the target NAME in the patched copy,
+# on its RTL and bench, with the grade's final database as the base of the
+# ECO stage and the grade's settings.
+ECO2_EDITS = eco/eco2.edits
+ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-scan eco2 views layout-picture-routed checks hold-account \
+             equiv-place spare-report spare-report-bad views-sdc-compare sram-inputs
+ECO2_ARGS ?=
 
-.PHONY: $(addprefix fbc8_1250_eco2-,$(ECO2_SIM_GOALS))
+.PHONY: $(addprefix fbc8_1250_eco2-,$(ECO2_GOALS))
 
-$(addprefix fbc8_1250_eco2-,$(ECO2_SIM_GOALS)): fbc8_1250_eco2-%: $(ECO2_BUILD)/design.json
-	$(MAKE) --no-print-directory -C $(ECO2_SRC) $* BUILD=$(ECO2_ABS)
+$(addprefix fbc8_1250_eco2-,$(ECO2_GOALS)): fbc8_1250_eco2-%: $(ECO2_BUILD)/design.json
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) $* BUILD=$(ECO2_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
+	  FBC8_FLOW=$(FBC8_ABS)/flow ECO2_BASE=$(G1250_ABS)/flow ECO2_EDITS=$(abspath $(ECO2_EDITS)) $(ECO2_ARGS)
+
+# Own scripts of the grade on ECO 2's layout, and the spare report of the
+# base and of ECO 2, which must find every spare of the base in place
+ECO2_FLOW       = $(ECO2_BUILD)/flow
+ECO2_FINAL      = $(ECO2_FLOW)/final
+ECO2_OWN_DIR    = $(ECO2_BUILD)/own
+ECO2_OWN_CHECKS = fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-sim-reset4 fbc8_1250_eco2-sim-divider \
+                  fbc8_1250_eco2-checks fbc8_1250_eco2-hold-account-final fbc8_1250_eco2-flat-check-final \
+                  fbc8_1250_eco2-route-gate fbc8_1250_eco2-route-gate-bad fbc8_1250_eco2-equiv-final \
+                  fbc8_1250_eco2-views-sdc-compare fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
+                  fbc8_1250_eco2-spare-report-bad
+
+.PHONY: fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-hold-account-final fbc8_1250_eco2-flat-check-final \
+        fbc8_1250_eco2-equiv-final fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
+        fbc8_1250_eco2-own-checks fbc8_1250_eco2-build fbc8_1250_eco2-signoff
+
+fbc8_1250_eco2-sim-scan-final:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-sim-scan ECO2_ARGS="SCAN_NETLIST=$(ECO2_ABS)/flow/final/fbc.v \
+	  SCAN_REFERENCE=$(ECO2_ABS)/flow/place/fbc.v SCAN_STITCH=$(ECO2_ABS)/flow/scan_stitch/chains.txt"
+
+fbc8_1250_eco2-hold-account-final:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-hold-account ECO2_ARGS="HOLD_ACCOUNT_STAGE=eco2 \
+	  HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN) HOLD_ACCOUNT_STAGES='cts=$(ECO2_ABS)/flow/cts/fbc.def \
+	  route=$(ECO2_ABS)/flow/route/fbc.v eco=$(ECO2_ABS)/flow/eco/fbc.v'"
+
+fbc8_1250_eco2-flat-check-final:
+	$(MAKE) --no-print-directory flat-check FINAL=$(ECO2_FINAL)
+
+fbc8_1250_eco2-equiv-final:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-equiv-place ECO2_ARGS="EQUIV_STAGE=final"
+
+fbc8_1250_eco2-spare-report-base:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-spare-report ECO2_ARGS="SPARE_REPORT_DEF=$(G1250_ABS)/flow/final/fbc.def \
+	  SPARE_REPORT_NAME=base"
+
+fbc8_1250_eco2-spare-report-final:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-spare-report ECO2_ARGS="SPARE_REPORT_NAME=final \
+	  SPARE_REPORT_START=$(G1250_ABS)/flow/final/fbc.def"
+
+$(eval $(call route_gate_rules,fbc8_1250_eco2,$(ECO2_BUILD)))
+
+fbc8_1250_eco2-own-checks: own-checks-fbc8_1250_eco2
+
+# Tree, reference netlist, ECO stage, views and picture of ECO 2
+fbc8_1250_eco2-build:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-synth
+	$(MAKE) --no-print-directory fbc8_1250_eco2-eco2
+	$(MAKE) --no-print-directory fbc8_1250_eco2-views
+	$(MAKE) --no-print-directory fbc8_1250_eco2-layout-picture-routed
+
+fbc8_1250_eco2-signoff:
+	signoff run signoff/fbc8_1250_eco2.toml $(SIGNOFF_ARGS)

@@ -154,12 +154,13 @@ def main():
                 for pin in ("CLK", "SE", "SI"):
                     if (name, pin) not in pins:
                         failures.append(f"{name}: {pin} is open")
+            # A used spare may keep some inputs on its tie as constants
             tied = [pin for pin in inputs if tie_net and pins.get((name, pin)) == tie_net]
             driven = [pin for pin in inputs if (name, pin) in pins and pins.get((name, pin)) != tie_net]
             loads = [pin for pin in outputs if (name, pin) in pins]
             if len(tied) == len(inputs) and (flop or not loads):
                 state = "free"
-            elif len(driven) == len(inputs) and loads:
+            elif driven and len(tied) + len(driven) == len(inputs) and (flop or loads):
                 state = "used"
                 used_list.append(f"{name:<34} {master:<22} " +
                                  " ".join(f"{pin}={pins[(name, pin)]}" for pin in inputs + outputs if (name, pin) in pins))

@@ -83,6 +83,11 @@ KMAP0 to 3  3      exponent for each activity class, per band
 A packet is held as pending until the first pixel beat of the next band, and
 the band then carries it to the engines. A packet with FS applies at once.
 
+In ECO 2 (release 2.2, on the speed grade fbc8_1250) a packet with P = 0
+leaves P as it stands and sets the other registers as before. A band then
+takes the P of the last packet before it whose P is not 0, or 64 after
+reset (specification, section 15.2).
+
 5 Where requests meet
 =====================
 

@@ -1016,13 +1016,14 @@ Their inputs are tied to the group's TIELO, and their outputs are left
 open. The spare flops are inserted before scan stitching and the clock
 trees, and are not dont_touch, because the tree builder stops on a
 dont_touch flop. Each spare flop is stitched into one of the 16 scan chains
-and clocked from the clock net of the nearest flop of its region, so it
-hangs on that flop's leaf of the tree, with D tied low. Every flop thus
-stays on one of the 16 chains, and a later change that uses a spare flop
-needs no new clock connection. The clock net of each spare flop is listed
-in the spare stage's report (``spares.txt``). Note that a flop on the leaf
-of a clock gate captures only while that gate is enabled, so a change that
-needs a free-running register must take a flop on an ungated leaf.
+with D tied low, and is clocked from the ungated clock of its region: the
+clock net of the nearest flop, followed up through any clock gate. Every
+flop thus stays on one of the 16 chains, and a later change that uses a
+spare flop needs no new clock connection. A spare flop on a gated leaf
+would hold a state that depends on the gate's enable, which an equivalence
+proof cannot settle for a register that the RTL does not have, so none is
+placed there. The clock net of each spare flop is listed in the spare
+stage's report (``spares.txt``).
 
 The base holds 82 groups, 1,148 cells and 110.0 um2, 0.62% of the
 standard-cell area after global placement (0.21% of the core). The groups
@@ -1126,17 +1127,30 @@ P = 0, and the locked bench runs must pass unchanged on the copy, at 10.0
 Gpixel/s and the grade's band latency.
 
 In the layout the change is a difference on the base netlist, not a copy
-of the changed registers' cones. A term for P not 0, gated by the existing
-packet decode, acts on the existing selects of the three groups. A first
-count gives about seven gates (three NOR2, two NAND2, an INV and an AO22).
-Each gate is mapped onto the nearest free spare cell of its function and
-takes P from the existing decode inside the input strip. The spares that
-are used leave the tie net, and the loads that move are cut from their old
-drivers, which stay in place. Setup and hold are repaired only with spare
-buffers and delay cells and by routing, because any sizing would change the
-base layers. The final netlist is proved equal to the resynthesized patched
-RTL. The changed paths are within ``clk_half``, whose group kept +122.3 ps
-of setup at SS in the flow on release 2.1's layout (run g1250-r3).
+of the changed registers' cones. The input strip's decode already holds
+the release lookup's load term, packet & !b14 & (P[13:8] != 0), and bit 14
+from the inverter behind its register, and reset reaches the strip through
+its own buffer, so the new select is made without any net of the input
+register's outputs or the block's not-reset net, whose wires run on M6 and
+M7. The difference is listed below. It takes four spare
+cells of one group in the input strip, beside the packet decode, and moves
+23 pins of the three select groups onto their outputs.
+
+=============== ======== ====================================================
+Net             Spare    Function
+=============== ======== ====================================================
+hold            AOI22    !(load term | packet & b14), first pair joined
+load            INV      !hold, to the six width muxes of pending_after
+hold, buffered  BUFx4f   hold, to the seven hold terms of the width muxes
+keep            NOR2     !(load | reset), to the ten hold terms of
+                         pending_band_pairs and pending_release
+=============== ======== ====================================================
+
+The spares that are used leave the tie net, and the loads that move are cut
+from their old drivers, which stay in place. Setup and hold are repaired
+only with spare buffers and delay cells and by routing, because any sizing
+would change the base layers. The final netlist is proved equal to the
+resynthesized patched RTL. The changed paths are within ``clk_half``.
 
 15.3 Masks
 ----------
@@ -1159,8 +1173,9 @@ M6, M7, V5, V6                     held
 ECO 2 changes the masks of at most M1 to M5 and V1 to V4, and the
 block draws nothing above M7. The trial route of ECO 2 shows which of these
 layers the changed nets need, and every layer that they leave alone is held
-as well. The layers held beside M6, M7, V5 and V6 are
-@@TBD:held layers@@.
+as well. The trial route of the 12 changed nets used every layer from M1 to
+M5 and every via layer from V1 to V4, so the held layers are M6, M7, V5 and
+V6.
 
 The frozen table of ECO 2's sign-off configuration starts from the base's
 final DEF and keeps the base layers, ports, pins, pin order, outline and

@@ -100,20 +100,18 @@ step fbc8-patch-scope-bad make fbc8-patch-scope-bad
 config_signoff_step fbc8-bench fbc8 --only lock,design,bench --out build/signoff/landing-fbc8-bench
 step fbc8-synth make fbc8-synth
 
-# Speed grade fbc8_1250: its tree and its lock, design and bench at 0.8 ns.
-# Its layout runs beside fbc8's, on fbc8's netlist as it stands
-# (G1250_NETLIST given empty, so that the two chains never remake fbc8's
-# tree at once). Its own scripts and sign-off stay in make signoff (README).
+# Speed grade fbc8_1250 and ECO 2 on it: their trees and their lock, design
+# and bench at 0.8 ns. The grade's layout, its own scripts and sign-off, and
+# ECO 2's stage, scripts and sign-off stay in make signoff (README). The
+# derivative's layout runs beside the release's.
 step fbc8_1250-tree make fbc8_1250-tree
 config_signoff_step fbc8_1250-bench fbc8_1250 --only lock,design,bench --out build/signoff/landing-fbc8_1250-bench
+step fbc8_1250_eco2-tree make fbc8_1250_eco2-tree
+config_signoff_step fbc8_1250_eco2-bench fbc8_1250_eco2 --only lock,design,bench --out build/signoff/landing-fbc8_1250_eco2-bench
 start_steps fbc8 \
   fbc8-layout 'make fbc8-final' \
   fbc8-route-gate 'make fbc8-route-gate' \
   fbc8-early 'signoff run signoff/fbc8.toml --early build/fbc8/flow/final/fbc.def --out build/signoff/landing-fbc8-early | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
-start_steps fbc8_1250 \
-  fbc8_1250-layout 'make fbc8_1250-final G1250_NETLIST=' \
-  fbc8_1250-route-gate 'make fbc8_1250-route-gate' \
-  fbc8_1250-early 'signoff run signoff/fbc8_1250.toml --early build/fbc8_1250/flow/final/fbc.def --out build/signoff/landing-fbc8_1250-early | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 
 # Layout at full size
 step synth make synth
@@ -143,12 +141,10 @@ config_signoff_step early fbc --early build/flow/final/fbc.def --out build/signo
 step eco1-tree make eco1-tree
 config_signoff_step eco1-bench fbc_eco1 --only lock,design,bench --out build/signoff/landing-eco1-bench
 
-# The release's mutants, and the derivative's and the grade's layouts to
-# their final stages, their routed-stage gates and the early sign-off on
-# each final layout
+# The release's mutants, and the derivative's layout to its final stage,
+# its routed-stage gate and the early sign-off on its final layout
 join_steps mutants mutants
 join_steps fbc8 fbc8-layout fbc8-route-gate fbc8-early
-join_steps fbc8_1250 fbc8_1250-layout fbc8_1250-route-gate fbc8_1250-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
