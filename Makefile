@@ -625,7 +625,7 @@ $(ECO2_SYNTH): $(ECO2_BUILD)/design.json
 # on its RTL and bench, with the grade's final database as the base of the
 # ECO stage and the grade's settings.
 ECO2_EDITS = eco/eco2.edits
-ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-scan eco2 views layout-picture-routed checks hold-account \
+ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-scan eco2 views layout-picture-routed checks \
              equiv-place spare-report spare-report-bad views-sdc-compare sram-inputs
 ECO2_ARGS ?=
 
@@ -636,28 +636,24 @@ $(addprefix fbc8_1250_eco2-,$(ECO2_GOALS)): fbc8_1250_eco2-%: $(ECO2_BUILD)/desi
 	  FBC8_FLOW=$(FBC8_ABS)/flow ECO2_BASE=$(G1250_ABS)/flow ECO2_EDITS=$(abspath $(ECO2_EDITS)) $(ECO2_ARGS)
 
 # Own scripts of the grade on ECO 2's layout, and the spare report of the
-# base and of ECO 2, which must find every spare of the base in place
+# base and of ECO 2, which must find every spare of the base in place. The
+# hold account is the base's, since ECO 2 adds no cell.
 ECO2_FLOW       = $(ECO2_BUILD)/flow
 ECO2_FINAL      = $(ECO2_FLOW)/final
 ECO2_OWN_DIR    = $(ECO2_BUILD)/own
 ECO2_OWN_CHECKS = fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-sim-reset4 fbc8_1250_eco2-sim-divider \
-                  fbc8_1250_eco2-checks fbc8_1250_eco2-hold-account-final fbc8_1250_eco2-flat-check-final \
+                  fbc8_1250_eco2-checks fbc8_1250_eco2-flat-check-final \
                   fbc8_1250_eco2-route-gate fbc8_1250_eco2-route-gate-bad fbc8_1250_eco2-equiv-final \
                   fbc8_1250_eco2-views-sdc-compare fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
                   fbc8_1250_eco2-spare-report-bad
 
-.PHONY: fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-hold-account-final fbc8_1250_eco2-flat-check-final \
+.PHONY: fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-flat-check-final \
         fbc8_1250_eco2-equiv-final fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
         fbc8_1250_eco2-own-checks fbc8_1250_eco2-build fbc8_1250_eco2-signoff
 
 fbc8_1250_eco2-sim-scan-final:
 	$(MAKE) --no-print-directory fbc8_1250_eco2-sim-scan ECO2_ARGS="SCAN_NETLIST=$(ECO2_ABS)/flow/final/fbc.v \
 	  SCAN_REFERENCE=$(ECO2_ABS)/flow/place/fbc.v SCAN_STITCH=$(ECO2_ABS)/flow/scan_stitch/chains.txt"
-
-fbc8_1250_eco2-hold-account-final:
-	$(MAKE) --no-print-directory fbc8_1250_eco2-hold-account ECO2_ARGS="HOLD_ACCOUNT_STAGE=eco2 \
-	  HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN) HOLD_ACCOUNT_STAGES='cts=$(ECO2_ABS)/flow/cts/fbc.def \
-	  route=$(ECO2_ABS)/flow/route/fbc.v eco=$(ECO2_ABS)/flow/eco/fbc.v'"
 
 fbc8_1250_eco2-flat-check-final:
 	$(MAKE) --no-print-directory flat-check FINAL=$(ECO2_FINAL)

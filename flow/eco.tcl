@@ -291,6 +291,39 @@ if {$misses} {
   }
   repair_hold $::env(ECO_HOLD_MARGIN)
 
+  # A speed grade sets ECO_MUX_SELECT_DRIVE (a size such as x4). Repair can
+  # leave a small inverter driving the selects of several clock muxes over a
+  # long wire; sign-off holds those pins to a tenth of the clock's period
+  # (320 ps on clk_quarter), which the block's own repair does not check.
+  if {[info exists ::env(ECO_MUX_SELECT_DRIVE)] && $::env(ECO_MUX_SELECT_DRIVE) ne ""} {
+    set sized 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^u_clocks\\?/u_mux_[a-z]+\\?/} [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set master [[$driver getInst] getMaster]
+          if {[$driver isOutputSignal] &&
+              [regexp {^(INV|BUF)x(1|2|p[0-9]+|[0-9]p[0-9]+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind size f tail]} {
+            set bigger [[ord::get_db] findMaster "${kind}$::env(ECO_MUX_SELECT_DRIVE)${f}_$tail"]
+            if {$bigger eq "NULL"} {
+              error "eco: no ${kind}$::env(ECO_MUX_SELECT_DRIVE)${f}_$tail"
+            }
+            [$driver getInst] swapMaster $bigger
+            incr sized
+          }
+        }
+      }
+    }
+    puts "eco: $sized clock mux select drivers sized to $::env(ECO_MUX_SELECT_DRIVE)"
+    lappend figures [format "%-24s %12d" mux_select_drivers $sized]
+  }
+
   # Cells that the repair left alone stay where they are.
   set kept {}
   foreach inst [$block getInsts] {
