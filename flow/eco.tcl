@@ -277,6 +277,18 @@ if {$misses} {
   set before [cell_states]
 
   global_route -start_incremental
+  # A speed grade sets ECO_SLEW_MARGIN (percent). Nets whose routed wires
+  # drive pins past the Liberty slew limit (320 ps), less the margin, are
+  # repaired on the extraction. The mode pins' nets are held constant by
+  # the SDC, so the timer gives them no slew and repair passes them by,
+  # while sign-off holds them to the limit too: runs g1250-r5 and g1250-r6
+  # left the clock muxes' select at 445 ps and a scan enable branch at 366
+  # ps. The case analysis is lifted for the repair and read again after it.
+  if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    reread_constraints
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
   if {[info exists ::env(ECO_SRAM_SETUP_AIM)] && $::env(ECO_SRAM_SETUP_AIM) ne ""} {
     lassign [sram_hold_cells_timed $::env(ECO_SRAM_HOLD_MARGIN) $::env(ECO_SRAM_HOLD_CELL) \
@@ -290,39 +302,6 @@ if {$misses} {
     lappend figures [format "%-24s %12d" sram_hold_cells $sram_cells]
   }
   repair_hold $::env(ECO_HOLD_MARGIN)
-
-  # A speed grade sets ECO_MUX_SELECT_DRIVE (a size such as x4). Repair can
-  # leave a small inverter driving the selects of several clock muxes over a
-  # long wire; sign-off holds those pins to a tenth of the clock's period
-  # (320 ps on clk_quarter), which the block's own repair does not check.
-  if {[info exists ::env(ECO_MUX_SELECT_DRIVE)] && $::env(ECO_MUX_SELECT_DRIVE) ne ""} {
-    set sized 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^u_clocks\\?/u_mux_[a-z]+\\?/} [$inst getName]]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          set master [[$driver getInst] getMaster]
-          if {[$driver isOutputSignal] &&
-              [regexp {^(INV|BUF)x(1|2|p[0-9]+|[0-9]p[0-9]+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> kind size f tail]} {
-            set bigger [[ord::get_db] findMaster "${kind}$::env(ECO_MUX_SELECT_DRIVE)${f}_$tail"]
-            if {$bigger eq "NULL"} {
-              error "eco: no ${kind}$::env(ECO_MUX_SELECT_DRIVE)${f}_$tail"
-            }
-            [$driver getInst] swapMaster $bigger
-            incr sized
-          }
-        }
-      }
-    }
-    puts "eco: $sized clock mux select drivers sized to $::env(ECO_MUX_SELECT_DRIVE)"
-    lappend figures [format "%-24s %12d" mux_select_drivers $sized]
-  }
 
   # Cells that the repair left alone stay where they are.
   set kept {}

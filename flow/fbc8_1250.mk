@@ -66,7 +66,7 @@ export ECO_SETUP_MARGIN    = 20
 export ECO_SRAM_SETUP_AIM  = $(ECO_SETUP_MARGIN)
 export ECO_SRAM_HOLD_CELLS = 2
 
-VARIANT_ECO_VARS = ECO_SRAM_SETUP_AIM ECO_SRAM_HOLD_CELLS ECO_MUX_SELECT_DRIVE
+VARIANT_ECO_VARS = ECO_SRAM_SETUP_AIM ECO_SRAM_HOLD_CELLS ECO_SLEW_MARGIN
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -95,8 +95,9 @@ export SPARE_SKIP_FENCES  = _divider$$
 # Regions timed on clk_core take LVT logic spares
 export SPARE_FAST_REGIONS = engine0 engine1 engine2 engine3 engine4 engine5 engine6 engine7 gather packer
 
-# Drivers of the clock muxes' select inputs, sized at the ECO stage. Run
-# g1250-r5 left an INVx1 on the select of the clk_quarter and clk_core
-# muxes, 445 ps of slew at SS against sign-off's 320 ps (a tenth of
-# clk_quarter), in run g1250-s5.
-export ECO_MUX_SELECT_DRIVE = x4
+# Design-rule repair at the ECO stage, on the extracted wires and with the
+# mode pins' nets timed too, with the slew limit taken 10% tighter. Run
+# g1250-r5 left the clock muxes' select at 445 ps of slew at SS and run
+# g1250-r6 a scan enable branch at 366 ps, against the Liberty's 320 ps
+# (runs g1250-s5 and g1250-s6).
+export ECO_SLEW_MARGIN = 10
