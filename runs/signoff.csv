@@ -67,20 +67,20 @@ fbc8_1250,bench_ff_held,4
 fbc8_1250,bench_ff_restarts,4
 fbc8_1250,bench_ff_tiles,1
 fbc8_1250,bench_gpixel_per_s,10
-fbc8_1250,cell_area_um2,19158.3
+fbc8_1250,cell_area_um2,19292.3
 fbc8_1250,core_area_um2,51738.7
 fbc8_1250,die_area_um2,52739.9
 fbc8_1250,excepted_endpoints,2972
 fbc8_1250,exceptions,8
 fbc8_1250,gpixel_per_s_per_engine,1.25
-fbc8_1250,hold_slack_ns,0.005258
+fbc8_1250,hold_slack_ns,0.004677
 fbc8_1250,max_delays_ns,5.8
 fbc8_1250,period_ns,0.8
-fbc8_1250,power_mw,89.9485
-fbc8_1250,setup_slack_ns,0.023413
+fbc8_1250,power_mw,90.2994
+fbc8_1250,setup_slack_ns,0.024642
 fbc8_1250,synth_cells,82257
-fbc8_1250,timed_endpoints,144361
-fbc8_1250,wire_length_um,1.15828e+06
+fbc8_1250,timed_endpoints,144525
+fbc8_1250,wire_length_um,1.16237e+06
 fbc_eco1,band_latency_margin_q,31.7143
 fbc_eco1,band_latency_spread_q,0
 fbc_eco1,bench_band_latency_p16_q,70
