@@ -641,15 +641,23 @@ $(addprefix fbc8_1250_eco2-,$(ECO2_GOALS)): fbc8_1250_eco2-%: $(ECO2_BUILD)/desi
 ECO2_FLOW       = $(ECO2_BUILD)/flow
 ECO2_FINAL      = $(ECO2_FLOW)/final
 ECO2_OWN_DIR    = $(ECO2_BUILD)/own
-ECO2_OWN_CHECKS = fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-sim-reset4 fbc8_1250_eco2-sim-divider \
+ECO2_OWN_CHECKS = fbc8_1250_eco2-sim-stripe fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-sim-reset4 fbc8_1250_eco2-sim-divider \
                   fbc8_1250_eco2-checks fbc8_1250_eco2-flat-check-final \
                   fbc8_1250_eco2-route-gate fbc8_1250_eco2-route-gate-bad fbc8_1250_eco2-equiv-final \
                   fbc8_1250_eco2-views-sdc-compare fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
                   fbc8_1250_eco2-spare-report-bad
 
-.PHONY: fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-flat-check-final \
+.PHONY: fbc8_1250_eco2-sim-stripe fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-flat-check-final \
         fbc8_1250_eco2-equiv-final fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
         fbc8_1250_eco2-own-checks fbc8_1250_eco2-build fbc8_1250_eco2-signoff
+
+# ECO 2's directed run of P = 0 packets, outside design.json's twelve, in
+# both simulators
+ECO2_STRIPE_RUN = +test=stripe +seed=9
+
+fbc8_1250_eco2-sim-stripe:
+	$(MAKE) --no-print-directory fbc8_1250_eco2-sim-bench ECO2_ARGS='SIM_RUNS="$(ECO2_STRIPE_RUN)"'
+	$(MAKE) --no-print-directory fbc8_1250_eco2-sim-verilator ECO2_ARGS='SIM_RUNS="$(ECO2_STRIPE_RUN)"'
 
 fbc8_1250_eco2-sim-scan-final:
 	$(MAKE) --no-print-directory fbc8_1250_eco2-sim-scan ECO2_ARGS="SCAN_NETLIST=$(ECO2_ABS)/flow/final/fbc.v \

@@ -16,12 +16,15 @@
 #
 # Reset comes from its buffer beside the strip (the net on u_in_port/_2142_
 # A), since the not-reset net also reaches the engines on M6 and M7. A
-# buffer takes the hold select's seven mux pins off the AOI22.
+# buffer takes the hold select's seven mux pins off the AOI22, and a second
+# one drives the keep term's ten pins, which the NOR2 left at 622 ps of
+# slew at SS in run eco2-s1.
 
 # gate   name            function  place and inputs                                               output
 gate     eco2_hold       aoi22     near=u_in_port/_2099_ A1=u_in_port/_0995_ A2=u_in_port/_0995_ B1=u_in_port/_0948_ B2=_5069_ Y=eco2_hold
 gate     eco2_load       inv       near=u_in_port/_2099_ A=eco2_hold                                            Y=eco2_load
-gate     eco2_keep       nor2      near=u_in_port/_2099_ A=eco2_load B=pin:u_in_port/_2142_/A                   Y=eco2_keep
+gate     eco2_keep_low   nor2      near=u_in_port/_2196_ A=eco2_load B=pin:u_in_port/_2142_/A                   Y=eco2_keep_low
+gate     eco2_keep       buf       near=u_in_port/_2196_ A=eco2_keep_low                                        Y=eco2_keep
 gate     eco2_hold_buf   buf       near=u_in_port/_2099_ A=eco2_hold                                            Y=eco2_hold_buf
 
 # The width muxes of pending_band_pairs, which also give pending_after,

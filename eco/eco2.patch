@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -70,7 +70,8 @@
-       "+test=sync +seed=6",
-       "+test=nostart",
-       "+test=resume +seed=7",
--      "+test=frames +seed=8"
-+      "+test=frames +seed=8",
-+      "+test=stripe +seed=9"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/model/check_model.py
 +++ b/model/check_model.py
 @@ -149,7 +149,7 @@
