@@ -630,3 +630,23 @@ $(ECO2_STAGE)/fbc.odb: $(ECO2_STAGE)/inputs.sha
 
 eco2: $(ECO2_STAGE)/report.txt $(ECO2_STAGE)/fbc.gds
 	$(call publish,eco2)
+
+# -----------------------------------------------------------------------------
+# Spare cells picture
+# -----------------------------------------------------------------------------
+
+# Spares free and used on the final layout of a variant with spare groups,
+# with a closer view of the first used group
+.PHONY: layout-picture-spares
+
+layout-picture-spares: $(FLOW_BUILD)/picture/fbc_spares.png
+
+$(FLOW_BUILD)/picture/fbc_spares.png: $(FINAL)/fbc.def flow/picture_spares.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/fbc.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_REGIONS=$(FLOW_BUILD)/floorplan/regions.tcl PICTURE_FILE=$(@D)/fbc_spares_full.png \
+	  PICTURE_ZOOM_FILE=$(@D)/fbc_spares_zoom_full.png \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_splash -exit flow/picture_spares.tcl \
+	  > $(@D)/picture_spares.log 2>&1 || { tail -20 $(@D)/picture_spares.log; exit 1; }
+	$(MAGICK) $(@D)/fbc_spares_full.png -resize 1100x +dither -colors 64 PNG8:$@
+	$(MAGICK) $(@D)/fbc_spares_zoom_full.png -resize 700x +dither -colors 64 PNG8:$(@D)/fbc_spares_zoom.png
