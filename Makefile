@@ -625,7 +625,7 @@ $(ECO2_SYNTH): $(ECO2_BUILD)/design.json
 # on its RTL and bench, with the grade's final database as the base of the
 # ECO stage and the grade's settings.
 ECO2_EDITS = eco/eco2.edits
-ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-scan eco2 views layout-picture-routed checks \
+ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-scan eco2 views layout-picture-routed layout-picture-spares checks \
              equiv-place spare-report spare-report-bad views-sdc-compare sram-inputs
 ECO2_ARGS ?=
 
@@ -687,6 +687,7 @@ fbc8_1250_eco2-build:
 	$(MAKE) --no-print-directory fbc8_1250_eco2-eco2
 	$(MAKE) --no-print-directory fbc8_1250_eco2-views
 	$(MAKE) --no-print-directory fbc8_1250_eco2-layout-picture-routed
+	$(MAKE) --no-print-directory fbc8_1250_eco2-layout-picture-spares
 
 fbc8_1250_eco2-signoff:
 	signoff run signoff/fbc8_1250_eco2.toml $(SIGNOFF_ARGS)
