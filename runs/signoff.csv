@@ -81,6 +81,35 @@ fbc8_1250,setup_slack_ns,0.024642
 fbc8_1250,synth_cells,82257
 fbc8_1250,timed_endpoints,144525
 fbc8_1250,wire_length_um,1.16237e+06
+fbc8_1250_eco2,band_latency_margin_q,33
+fbc8_1250_eco2,band_latency_spread_q,0
+fbc8_1250_eco2,bench_band_latency_p16_q,65
+fbc8_1250_eco2,bench_band_latency_p1_q,35
+fbc8_1250_eco2,bench_band_latency_p32_q,97
+fbc8_1250_eco2,bench_band_latency_p57_q,147
+fbc8_1250_eco2,bench_band_latency_p5_q,43
+fbc8_1250_eco2,bench_band_latency_q,161
+fbc8_1250_eco2,bench_engines,8
+fbc8_1250_eco2,bench_ff_behind,21
+fbc8_1250_eco2,bench_ff_expected,1
+fbc8_1250_eco2,bench_ff_held,4
+fbc8_1250_eco2,bench_ff_restarts,4
+fbc8_1250_eco2,bench_ff_tiles,1
+fbc8_1250_eco2,bench_gpixel_per_s,10
+fbc8_1250_eco2,cell_area_um2,19292.3
+fbc8_1250_eco2,core_area_um2,51738.7
+fbc8_1250_eco2,die_area_um2,52739.9
+fbc8_1250_eco2,excepted_endpoints,2972
+fbc8_1250_eco2,exceptions,8
+fbc8_1250_eco2,gpixel_per_s_per_engine,1.25
+fbc8_1250_eco2,hold_slack_ns,0.004677
+fbc8_1250_eco2,max_delays_ns,5.8
+fbc8_1250_eco2,period_ns,0.8
+fbc8_1250_eco2,power_mw,90.3001
+fbc8_1250_eco2,setup_slack_ns,0.024642
+fbc8_1250_eco2,synth_cells,85213
+fbc8_1250_eco2,timed_endpoints,144525
+fbc8_1250_eco2,wire_length_um,1.16256e+06
 fbc_eco1,band_latency_margin_q,31.7143
 fbc_eco1,band_latency_spread_q,0
 fbc_eco1,bench_band_latency_p16_q,70
