@@ -592,9 +592,12 @@ run yet it gives the test that will cover it, after "Open:".
        input strip. The held layers, M6, M7, V5 and V6 at least, and the
        bound on rerouted nets come from the trial route and are committed
        before the run that they judge.
-     - Open: the frozen check of ECO 2's sign-off
-       (``signoff/fbc8_1250_eco2.toml``) with base_layers and the held
-       layers.
+     - The frozen check of ECO 2's sign-off run eco2-s2, with base_layers,
+       ports, pins, pin order, outline, clock tree and the held layers M6,
+       M7, V5 and V6, against the base's final DEF. The 14 changed nets are
+       routed alone in a session that holds every other net as special
+       wiring, and none had or has wiring above M5 (run record of ECO 2,
+       sections 4 and 5). Closed.
    * - M2
      - high, partly accepted
      - The base with spares needs every mask, because the spares are placed
@@ -608,9 +611,9 @@ run yet it gives the test that will cover it, after "Open:".
        configuration to keep its layout in the checkout was not taken,
        because it would add about 40 minutes to every release run for a
        layout that no later work starts from.
-     - Open: the release run of the five configurations from an empty
-       build folder, and ECO 2's frozen check against the base's final
-       DEF.
+     - ECO 2's frozen check against the base's final DEF in run eco2-s2.
+       Open: the release run of the five configurations from an empty
+       build folder has not been made.
    * - M3
      - medium
      - A copy of the fan-in cones of the 27 changed registers
@@ -626,10 +629,15 @@ run yet it gives the test that will cover it, after "Open:".
        existing selects, and ``pending_after`` is part of it. Every fence
        or strip holds at least four groups, and a group takes about
        1.3 um2 (specification, section 15.1).
-     - Open: the bench case of a P = 0 packet at a band start with P = 32
-       pending, the spare report of the base and of ECO 2, and the
-       equivalence of ECO 2's final netlist to the resynthesized patched
-       RTL.
+     - The difference took five spares (an AOI22, an INV, a NOR2 and two
+       BUFx4f) of two input-strip groups and 23 moved pins, on the strip's
+       own decode. The run ``+test=stripe +seed=9`` counts its case at a
+       band start with P = 32 pending (128 beats), passes in both
+       simulators on the patched RTL and fails on the grade's. The spare
+       report of the base and of ECO 2 lists the five used spares and finds
+       every other in place. ECO 2's final netlist is proved equal to the
+       resynthesized patched RTL by the project's equivalence check and by
+       sign-off's equivalence and RTL checks (run eco2-s2). Closed.
    * - M4
      - medium
      - Spare flops left off the chains break the rule that every flop is
@@ -638,8 +646,13 @@ run yet it gives the test that will cover it, after "Open:".
      - The spare flops are scan flops, inserted before scan stitching and
        the clock trees and without dont_touch. Each is stitched into a
        chain and clocked from its region's tree, with D tied low.
-     - Open: the scan shift through the 16 chains of the base and of ECO 2,
-       with the chain lengths in the record.
+     - Scan shift through the 16 chains passed on the base (run g1250-r7)
+       and on ECO 2 (run eco2-r4), with the 82 spare flops on them: chain 0
+       holds 1,473 flops on ``clk_half``, chains 1 to 14 hold 2,189 or
+       2,190 on ``clk_core`` and chain 15 holds 2,422 on ``clk_quarter``
+       (34,551 flops). Each spare flop is on an ungated leaf, which
+       sign-off's equivalence needed (run record of ECO 2, section 3).
+       Closed.
    * - M5
      - medium
      - CI's 36 steps take 1,545 s here. The landing machine ran CI at 1.37
@@ -649,8 +662,11 @@ run yet it gives the test that will cover it, after "Open:".
      - The grade's layout, its routed-stage gate and its early sign-off
        move from CI to ``make signoff``. A clean CI run here stays under
        about 1,300 s with ECO 2's lock, design and bench checks added.
-     - Open: a timed clean CI run here and the landing's own figure, in
-       the README.
+     - The grade's layout, routed-stage gate and early sign-off left CI for
+       ``make signoff``, and ECO 2's tree and its lock, design and bench
+       checks joined it: 35 steps. A clone of commit 53d03b8 passed them
+       in 2,203 s beside a sign-off run and ECO 2's own scripts, which is
+       not a clean figure. Open until a clean timed run is recorded.
    * - R3
      - medium
      - The README was about 37,000 characters, with three pictures and five
@@ -661,7 +677,11 @@ run yet it gives the test that will cover it, after "Open:".
        releases, what is open, how to build and test, and where the tools
        are described. The release sections move to a release document in
        ``doc/``.
-     - Open: a reading of the README as a new user would read it.
+     - The README was read as a new user would read it: 9,600 characters,
+       one picture, one table of targets with a column for each signed-off
+       configuration and its runs, the releases, the open items, building
+       and testing and the tools pointer; the release sections are in
+       ``doc/releases.rst``. Closed.
    * - R4
      - low
      - The power goal's comment in ``signoff/fbc8.toml`` named run fbc8-r7
@@ -669,8 +689,11 @@ run yet it gives the test that will cover it, after "Open:".
        1,063. ``flow/fbc8_1250.mk`` cited an architecture plan, where the
        project's document is the specification, section 14.
      - Both comments are corrected, and no build input changes.
-     - Open: the final DEFs of release 1.1, ECO 1 and fbc8, rebuilt
-       unchanged in the release run.
+     - Only comments changed. Release 1.1's and fbc8's final DEFs rebuilt
+       byte for byte in the CI run of commit 53d03b8 (``fa9a3f64...`` and
+       ``a380ddb1...``), with the grade's new ECO stage settings unset for
+       them. ECO 1's final DEF is rebuilt only by ``make signoff``, whose
+       release run has not been made. Partly closed.
    * - R5
      - low
      - Sign-off read an SRAM clock pin of fbc8 8.4 ps later than the flow,
@@ -681,5 +704,11 @@ run yet it gives the test that will cover it, after "Open:".
      - The difference is traced on one pin through the flow's and
        sign-off's reports (extraction, pin load, derate and clock path),
        and its cause is written in the record.
-     - Open: hold at FF of the grade with spares and of ECO 2, the flow's
-       against sign-off's, in the run record.
+     - Traced on output buffer set 0 bank 1's ``wd_in[78]`` at FF (run
+       record of ECO 2, section 6): sign-off's extraction reads the clock
+       path 5.7 ps later than the flow's, spread over the wire-heavy stages
+       of the tree, with 2% more resistance and 5% more capacitance on the
+       long trunk nets; the cells, stages and pin loads are the same. Hold
+       at FF on the base: flow +7.1 ps, sign-off +4.7 ps (runs g1250-r7,
+       g1250-s7); on ECO 2: flow +7.1 ps, sign-off +4.7 ps (runs eco2-r4,
+       eco2-s2). Closed.

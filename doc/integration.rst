@@ -712,3 +712,79 @@ g1250-r3, every path group and every one of the 2,136 port slacks of each
 mode and corner agreed within 0.1 ps. ``make signoff`` makes this
 comparison on the views of every configuration (design review, section 6,
 row R1).
+
+12 Release 2.2: base with spares and ECO 2
+==========================================
+
+Release 2.2 replaces the layout of the speed grade with a base revision
+that holds 82 groups of spare cells (specification, section 15.1), and
+makes ECO 2 on that base as a metal-only change (section 15.2). Function,
+outline, pins, clocks, port timing and views of the grade are those of
+section 11, and the base changes every mask. ECO 2 is delivered with its
+own views, which differ from the base's in the wiring of 14 nets and in the
+function of P = 0. The measured figures are those of runs g1250-r7 and
+g1250-s7 for the base and eco2-r4 and eco2-s2 for ECO 2.
+
+12.1 Base with spares
+---------------------
+
+The base is built by ``make fbc8_1250-build`` in ``build/fbc8_1250`` and
+signed off by ``signoff/fbc8_1250.toml``, with the goals of section 11. Its
+figures are listed below with release 2.1's.
+
+=================================== ====================== ======================
+Figure                              base (g1250-s7)        release 2.1 (g1250-s3)
+=================================== ====================== ======================
+setup slack at SS, function mode    +24.6 ps               +23.4 ps
+setup slack at SS, shift mode       +4,055.2 ps            +3,914.4 ps
+hold slack at FF, both modes        +4.7 ps                +5.3 ps
+power, bench workload, TT           90.30 mW               89.95 mW
+leakage                             1.78 mW                1.78 mW
+static IR drop                      2.23% (15.6 mV)        1.62% (11.3 mV)
+cells, final                        98,089                 96,235
+spare cells, of them                1,148 in 82 groups     none
+SLVT cells (project's check)        12.3%                  11.9%
+=================================== ====================== ======================
+
+The spare groups, their cells and their places are listed by
+``make fbc8_1250-spare-report`` (``build/fbc8_1250/spare_report``), by
+region and function. Every spare flop is on one of the 16 scan chains and
+on an ungated leaf of its region's clock, with D tied low, so the scan
+patterns of the chip's tester shift through it; its content carries no
+meaning.
+
+12.2 ECO 2
+----------
+
+ECO 2 is built by ``make fbc8_1250_eco2-build`` in
+``build/fbc8_1250_eco2`` and signed off by
+``signoff/fbc8_1250_eco2.toml``. Its views are written by ``make
+fbc8_1250_eco2-views`` into ``build/fbc8_1250_eco2/views``, with the file
+list of section 11.5, and they replace the base's views in a chip that
+takes ECO 2. The masks that it changes are listed below.
+
+=================================== ================================================
+Layers                              ECO 2
+=================================== ================================================
+base layers, cells, fill            unchanged (frozen check of eco2-s2)
+M1 to M5, V1 to V4                  wiring of 14 nets changed, every other net held
+M6, M7, V5, V6                      unchanged (frozen check of eco2-s2)
+=================================== ================================================
+
+The timing and power of ECO 2 are listed below with the base's.
+
+=================================== ====================== ======================
+Figure                              ECO 2 (eco2-s2)        base (g1250-s7)
+=================================== ====================== ======================
+setup slack at SS, function mode    +24.6 ps               +24.6 ps
+hold slack at FF, both modes        +4.7 ps                +4.7 ps
+``clk_half`` setup at SS (flow)     +127.2 ps              +127.1 ps
+power, bench workload, TT           90.30 mW               90.30 mW
+static IR drop                      2.23%                  2.23%
+spare cells used                    5 (AOI22, INV, NOR2,   none
+                                    two BUFx4f)
+=================================== ====================== ======================
+
+The port timing, clocks and trees are those of the base, since ECO 2 moves
+no cell and no clock wire. A driver that relied on P = 0 to set a
+1,024-pixel stripe must send P = 64 to a block with ECO 2.

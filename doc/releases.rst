@@ -19,7 +19,39 @@ In the tables below, figures marked "sign-off" are the sign-off command's,
 the project's own checks (``make checks``, ``checks/README.rst``). The own
 checks measure insertion over registers, SRAMs and clock gates.
 
-1 Release 2.1
+1 Release 2.2, in progress
+==========================
+
+Release 2.2 puts 82 groups of spare cells into the speed grade's layout, a
+new base revision that needs every mask, and makes ECO 2 on that base as a
+metal-only change: a configuration packet with P = 0 keeps the stripe
+width (specification, section 15). The base keeps the grade's name,
+netlist, floorplan and goals, and release 2.1's layout rebuilds at its own
+commit (a2ed897). The base was signed off by run g1250-s7 on its layout
+g1250-r7 (commit 13c6cb0) and ECO 2 by run eco2-s2 on its layout eco2-r4
+(commit 53d03b8); the release run of the five configurations has not been
+made. Their figures are listed below, from sign-off unless marked.
+
+=================================== ======================== ================ ================
+Target                              Limit                    base, g1250-s7   ECO 2, eco2-s2
+=================================== ======================== ================ ================
+Setup at SS, function mode          +15 ps (goal)            +24.6 ps         +24.6 ps
+Hold at FF, both modes              +1 ps (goal)             +4.7 ps          +4.7 ps
+Power, bench workload, TT           92 mW (goal)             90.30 mW         90.30 mW
+Static IR drop                      3%                       2.23%            2.23%
+Cells                               176,000                  98,089           98,089
+SLVT share (own check)              35%                      12.3%            12.3%
+Crossing skew, SS and FF (own)      60 ps                    41.9, 29.0 ps    41.9, 29.0 ps
+clk_core insertion at SS (own)      380 ps                   347.1 ps         347.1 ps
+Cells added, removed, moved,        none (goal)                               0, 0, 0, 0
+resized
+Nets rerouted                       14 (goal)                                 14
+=================================== ======================== ================ ================
+
+The run record is ``runs/eco2.rst``, and the review rows are those of the
+design review, section 7.
+
+2 Release 2.1
 =============
 
 Release 2.1 is the speed grade ``fbc8_1250``, the derivative ``fbc8`` of
@@ -156,7 +188,7 @@ four threads (eight for the detailed route), on fbc8's netlist as it
 stands. The grade's floorplan check against fbc8, SRAM input report, own
 scripts, views and sign-off run stay in ``make signoff``.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is the derivative ``fbc8``, the block of release 1.2 at
@@ -278,7 +310,7 @@ and its clock fault run moved to ``make signoff``, where the ECO stage needs
 them anyway. The derivative's coverage and mutants, its own scripts, views
 and sign-off run stay in ``make signoff``.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is ECO 1 on the routed database of release 1.1. Header bit 1
@@ -338,7 +370,7 @@ because the stage and its views take about 15 minutes, its own scripts 13
 and its sign-off run about 40 (run full6), against a CI run that already
 takes 25 of its 30-minute aim.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of the block is commit 2c0ff5a, signed off by run full5,
@@ -441,7 +473,7 @@ sign-off are listed in ``runs/signoff_full5.rst`` and
 For release 1.1, CI adds the hold account and its bad run to the landing
 test (section 6).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 of the block is commit bcffbc5, signed off by run full4 with
@@ -463,7 +495,7 @@ drop rest on typical-only SRAM views and are estimates. The notes that bound
 the sign-off (a random comparison of one RTL point, a sampled DRC deck) are
 listed in ``runs/signoff_full4.rst`` and ``doc/integration.rst``.
 
-6 Landing test
+7 Landing test
 ==============
 
 The landing checks are run by ``make test``, and CI runs the same through
@@ -509,7 +541,7 @@ The landing CI of commit e4f98c7 reported 1,860 s on its own machine for
 the 33 steps that took 1,356 s here, so there the 36 steps may pass
 30 minutes.
 
-7 Make targets
+8 Make targets
 ==============
 
 The make targets are listed below.

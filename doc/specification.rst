@@ -1132,9 +1132,9 @@ the release lookup's load term, packet & !b14 & (P[13:8] != 0), and bit 14
 from the inverter behind its register, and reset reaches the strip through
 its own buffer, so the new select is made without any net of the input
 register's outputs or the block's not-reset net, whose wires run on M6 and
-M7. The difference is listed below. It takes four spare
-cells of one group in the input strip, beside the packet decode, and moves
-23 pins of the three select groups onto their outputs.
+M7. The difference is listed below. It takes five spare
+cells of two neighbouring groups in the input strip, beside the packet
+decode, and moves 23 pins of the three select groups onto their outputs.
 
 =============== ======== ====================================================
 Net             Spare    Function
@@ -1142,8 +1142,9 @@ Net             Spare    Function
 hold            AOI22    !(load term | packet & b14), first pair joined
 load            INV      !hold, to the six width muxes of pending_after
 hold, buffered  BUFx4f   hold, to the seven hold terms of the width muxes
-keep            NOR2     !(load | reset), to the ten hold terms of
-                         pending_band_pairs and pending_release
+keep            NOR2     !(load | reset)
+keep, buffered  BUFx4f   keep, to the ten hold terms of pending_band_pairs
+                         and pending_release
 =============== ======== ====================================================
 
 The spares that are used leave the tie net, and the loads that move are cut
@@ -1173,9 +1174,9 @@ M6, M7, V5, V6                     held
 ECO 2 changes the masks of at most M1 to M5 and V1 to V4, and the
 block draws nothing above M7. The trial route of ECO 2 shows which of these
 layers the changed nets need, and every layer that they leave alone is held
-as well. The trial route of the 12 changed nets used every layer from M1 to
+as well. The trial route of the changed nets used every layer from M1 to
 M5 and every via layer from V1 to V4, so the held layers are M6, M7, V5 and
-V6.
+V6. ECO 2 reroutes 14 nets.
 
 The frozen table of ECO 2's sign-off configuration starts from the base's
 final DEF and keeps the base layers, ports, pins, pin order, outline and

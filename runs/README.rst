@@ -45,10 +45,19 @@ fbc8-r8  0052588    ECO, GDS           +39.3    0        +7.0     1 (3)      0  
 g1250-r1 1a30bcb    ECO, GDS           +19.6    0        +7.1     3 (6)      0     71.3%, 96,450 cells
 g1250-r2 130d0cb    ECO, GDS           +20.0    0        +6.7     5 (5)      0     71.3%, scan chain 3 inverted
 g1250-r3 770fbca    ECO, GDS           +20.0    0        +6.9     6 (4)      0     71.2%, 96,235 cells
+g1250-r4 ed9e2bc    ECO, GDS           +20.6    0        +6.8     2 (5)      0     71.4%, 98,120 cells
+g1250-r5 6c0225c    ECO, GDS           +19.9    0        +7.1     3 (6)      0     98,087 cells
+g1250-r6 5764e53    ECO, GDS           +19.9    0        +7.1     3 (6)      0     98,087 cells
+g1250-r7 13c6cb0    ECO, GDS           +19.9    0        +7.1     3 (6)      0     98,089 cells
+eco2-r3  13c6cb0    ECO 2, GDS         +19.9    0        +7.1     base's     0     98,089 cells, 4 spares used
+eco2-r4  53d03b8    ECO 2, GDS         +19.9    0        +7.1     base's     0     98,089 cells, 5 spares used
 ======== ========== ================== ======== ======== ======== ========== ===== ========================
 
 Runs g1250-r1 to g1250-r3 are the speed grade fbc8_1250 at 800 ps, on
-fbc8's netlist and floorplan, and their record is ``fbc8_1250.rst``.
+fbc8's netlist and floorplan, and their record is ``fbc8_1250.rst``. Runs
+g1250-r4 to g1250-r7 are the grade's base with spare cells of release 2.2,
+and eco2-r3 and eco2-r4 ECO 2 on it; their record, with the trial runs
+eco2-t1 to eco2-t8 and the sign-off runs, is ``eco2.rst``.
 
 The sign-off command's function checks were run on commit 55139e0 as run
 mut-e7: lines 100% (606 of 606), branches 98.7% (310 of 314), mutants 27 of
@@ -156,6 +165,8 @@ The records are:
 * ``fbc8.rst``, the derivative fbc8, its layout runs and run full7, release 2.0
 * ``fbc8_1250.rst``, the speed grade fbc8_1250, its timing plan, layout
   runs and runs full8 and full9, release 2.1
+* ``eco2.rst``, the spare cells of the grade's base and ECO 2 on it, their
+  runs and sign-off runs, release 2.2
 
 The fbc8 runs are the eight-engine derivative of release 2.0, each in its
 own build folder, and their record is ``fbc8.rst``. The commit named holds
