@@ -100,7 +100,7 @@ passed. Sizing the mux select drivers (run g1250-r6) mended the first net
 only. The grade's ECO stage now runs a design-rule repair with the case
 analysis of the two mode pins lifted and the slew limit 10% tighter
 (``ECO_SLEW_MARGIN``), since sign-off reads long wires a few percent
-slower than the flow (section 7); in run g1250-r7 it found 7 pins, resized
+slower than the flow (section 6); in run g1250-r7 it found 7 pins, resized
 6 cells and added 2 buffers, and sign-off's electrical check passed.
 Releases 1.1 and 2.0 do not set it.
 
@@ -251,24 +251,11 @@ removed, added or moved since the base) lists the five used spares:
 
 .. code-block:: text
 
-                             0       1       1       1       0       0       0       2       0       0
     spare_in_port_03_buf               BUFx4f_ASAP7_75t_R     A=eco2_keep_low Y=eco2_keep
     spare_in_port_03_nor2_0            NOR2xp33_ASAP7_75t_R   A=eco2_load B=net34099 Y=eco2_keep_low
     spare_in_port_04_aoi22             AOI22xp5_ASAP7_75t_R   A1=u_in_port/_0995_ A2=u_in_port/_0995_ B1=u_in_port/_0948_ B2=_5069_ Y=eco2_hold
     spare_in_port_04_buf               BUFx4f_ASAP7_75t_R     A=eco2_hold Y=eco2_hold_buf
     spare_in_port_04_inv_1             INVx1_ASAP7_75t_R      A=eco2_hold Y=eco2_load
-
-7 What was not done
-===================
-
-The release run of release 2.2, ``make signoff`` of the five
-configurations from an empty build folder (about four hours), has not been
-made, so ECO 1's final DEF was not rebuilt and the five verdicts were not
-given together. The grade's base and ECO 2 were signed off one by one, in
-runs g1250-s7 and eco2-s2, and the timed CI run rebuilt release 1.1's and
-fbc8's final DEFs (``fa9a3f64...`` and ``a380ddb1...``, run on commit 53d03b8). The stripe run is an extra bench, which a
-release check with ``--release`` does not count.
-
 
 6 Flow against sign-off
 =======================
@@ -310,3 +297,15 @@ to 30 ps of hold in the flow, against the 6.5 ps that sign-off took off
 this pin, and design-rule repair now runs 10% inside the slew limit. The
 flow read hold at FF +7.1 ps on run g1250-r7 and sign-off +4.7 ps.
 
+7 What was not done
+===================
+
+The release run of release 2.2, ``make signoff`` of the five
+configurations from an empty build folder (about four hours), has not been
+made, so ECO 1's final DEF was not rebuilt and the five verdicts were not
+given together. The grade's base and ECO 2 were signed off one by one, in
+runs g1250-s7 and eco2-s2, and the CI run of commit 53d03b8 rebuilt
+release 1.1's and fbc8's final DEFs byte for byte (``fa9a3f64...`` and
+``a380ddb1...``). The stripe run is an extra bench, which a release check
+with ``--release`` does not count. The hold account is not run on ECO 2,
+which adds no cell, so it stays the base's.
