@@ -664,9 +664,13 @@ run yet it gives the test that will cover it, after "Open:".
        about 1,300 s with ECO 2's lock, design and bench checks added.
      - The grade's layout, routed-stage gate and early sign-off left CI for
        ``make signoff``, and ECO 2's tree and its lock, design and bench
-       checks joined it: 35 steps. A clone of commit 53d03b8 passed them
-       in 2,203 s beside a sign-off run and ECO 2's own scripts, which is
-       not a clean figure. Open until a clean timed run is recorded.
+       checks joined it: 35 steps. A clean clone of commit b224e2e passed
+       them in 1,672 s with nothing else running, over the aim: the
+       grade's layout had run beside the release's, whose serial chain
+       (route 560 s, clock trees 249 s, the early sign-off 218 s and the
+       tree and bench steps of the derivatives, about 170 s) sets the time.
+       Open: the derivatives' tree steps and the final stage's checks can
+       run beside that chain.
    * - R3
      - medium
      - The README was about 37,000 characters, with three pictures and five
