@@ -27,6 +27,9 @@ VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 
 VERILATOR_RUN   ?= +verilator+seed+1
 SIM_RESET4_ARGS ?=
 
+# Shift mode with a band in flight, clk_core stopped and running
+SIM_SHIFT_RUNS ?= +core_runs=0 +seed=1;+core_runs=1 +seed=2
+
 # -----------------------------------------------------------------------------
 # File lists
 # -----------------------------------------------------------------------------
@@ -87,7 +90,7 @@ echo "total $$total s, $$fails failed"; \
 [ $$fails -eq 0 ]
 endef
 
-.PHONY: sim-lists sim-bench sim-reset4 sim-verilator sim-divider sim-divider-bad sim-scan sim-scan-broken sim-clean
+.PHONY: sim-lists sim-bench sim-reset4 sim-shift sim-shift-verilator sim-verilator sim-divider sim-divider-bad sim-scan sim-scan-broken sim-clean
 
 sim-lists:
 	@mkdir -p $(SIM_DIR)
@@ -97,6 +100,7 @@ sim-lists:
 	done
 	@cd $(SIM_ROOT) && { cat $(SIM_DIR)/rtl.list; ls tb/models/*.sv | grep -vxF -f $(SIM_DIR)/rtl.list; echo tb/fbc_tb.sv; } > $(SIM_DIR)/bench.f
 	@cd $(SIM_ROOT) && { cat $(SIM_DIR)/rtl.list; ls tb/models/*.sv | grep -vxF -f $(SIM_DIR)/rtl.list; echo tb/fbc_reset4_tb.sv; } > $(SIM_DIR)/reset4.f
+	@cd $(SIM_ROOT) && { cat $(SIM_DIR)/rtl.list; ls tb/models/*.sv | grep -vxF -f $(SIM_DIR)/rtl.list; echo tb/fbc_shift_tb.sv; } > $(SIM_DIR)/shift.f
 	@cd $(SIM_ROOT) && { $(sim_runs); } > $(SIM_DIR)/runs.list
 
 # -----------------------------------------------------------------------------
@@ -113,6 +117,18 @@ sim-reset4: sim-lists
 	@echo "+seed=$(SIM_SEED) $(SIM_RESET4_ARGS)" > $(SIM_DIR)/reset4.runs
 	@cd $(SIM_ROOT) && $(call sim_each_run,$(POPPY) sim -f $(SIM_DIR)/reset4.f --top fbc_reset4_tb --seed $$seed $(POPPY_FLAGS) $$run +period_ns=$(SIM_PERIOD),$(SIM_DIR)/poppy,$(SIM_DIR)/reset4.runs)
 
+# Shift mode entered with a band in the engines, then reset and the band
+# again. The first failed assertion ends a run, and its message is shown.
+sim-shift: sim-lists
+	@mkdir -p $(SIM_DIR)/poppy/shift
+	@echo "$(SIM_SHIFT_RUNS)" | tr ";" "\n" > $(SIM_DIR)/shift.runs
+	@rm -f $(SIM_DIR)/poppy/shift/run.*.log
+	@cd $(SIM_ROOT) && { $(call sim_each_run,$(POPPY) sim -f $(SIM_DIR)/shift.f --top fbc_shift_tb --seed $$seed $(POPPY_FLAGS) --stop-after-errors 1 $$run +period_ns=$(SIM_PERIOD),$(SIM_DIR)/poppy/shift,$(SIM_DIR)/shift.runs); } ; \
+	  status=$$?; \
+	  awk 'FNR == 1 { shown = 0 } shown == 1 { print "    " $$0; shown = 2 } /^ERROR: / && !shown { print "    " FILENAME ": " $$0; shown = 1 }' \
+	    $(SIM_DIR)/poppy/shift/run.*.log | sed "s|$(SIM_DIR)/poppy/shift/||"; \
+	  exit $$status
+
 # -----------------------------------------------------------------------------
 # Verilator, as the sign-off builds and runs the bench
 # -----------------------------------------------------------------------------
@@ -126,6 +142,19 @@ sim-verilator: sim-lists
 	@cd $(SIM_ROOT) && { $(call sim_each_run,$(SIM_DIR)/verilator/obj/bench $(VERILATOR_RUN) $$run +period_ns=$(SIM_PERIOD),$(SIM_DIR)/verilator,$(SIM_DIR)/runs.list); } ; \
 	  status=$$?; \
 	  cat $(SIM_DIR)/verilator/run.*.log | awk '/^- Verilator: cpu/ { cpu += $$4 } END { printf "simulation cpu time %.2f s\n", cpu }'; \
+	  exit $$status
+
+sim-shift-verilator: sim-lists
+	@mkdir -p $(SIM_DIR)/verilator/shift
+	@echo "$(SIM_SHIFT_RUNS)" | tr ";" "\n" > $(SIM_DIR)/shift.runs
+	@cd $(SIM_ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module fbc_shift_tb --Mdir $(SIM_DIR)/verilator/shift/obj -o bench \
+	  -f $(SIM_DIR)/shift.f > $(SIM_DIR)/verilator/shift/build.log 2>&1 || \
+	  { grep -m 5 "%Error" $(SIM_DIR)/verilator/shift/build.log; exit 1; }
+	@rm -f $(SIM_DIR)/verilator/shift/run.*.log
+	@cd $(SIM_ROOT) && { $(call sim_each_run,$(SIM_DIR)/verilator/shift/obj/bench $(VERILATOR_RUN) $$run +period_ns=$(SIM_PERIOD),$(SIM_DIR)/verilator/shift,$(SIM_DIR)/shift.runs); } ; \
+	  status=$$?; \
+	  awk 'FNR == 1 { shown = 0 } /%Error: / && !shown { print "    " FILENAME ": " $$0; shown = 1 }' \
+	    $(SIM_DIR)/verilator/shift/run.*.log | sed "s|$(SIM_DIR)/verilator/shift/||"; \
 	  exit $$status
 
 # -----------------------------------------------------------------------------
@@ -248,4 +277,5 @@ sim-scan-broken:
 
 sim-clean:
 	rm -rf $(SIM_DIR)/poppy $(SIM_DIR)/verilator $(SIM_DIR)/rtl.list $(SIM_DIR)/bench.f $(SIM_DIR)/reset4.f $(SIM_DIR)/runs.list $(SIM_DIR)/reset4.runs
+	rm -f $(SIM_DIR)/shift.f $(SIM_DIR)/shift.runs
 	rm -rf $(DIVIDER_DIR) $(SCAN_DIR)
