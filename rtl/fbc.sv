@@ -91,6 +91,7 @@ module fbc
   fbc_in_port u_in_port (
     .clk                 (half_clk),
     .rst                 (half_reset),
+    .scan_en             (scan_en),
     .quarter_reset       (quarter_reset),
     .reset_request       (half_request),
     .in_valid            (in_valid),
@@ -120,6 +121,7 @@ module fbc
 
   fbc_line_buffer u_line_buffer (
     .clk        (half_clk),
+    .scan_en    (scan_en),
     .write_en   (write_en),
     .write_set  (write_set),
     .write_addr (write_addr),
@@ -229,6 +231,7 @@ module fbc
   fbc_out_buffer u_out_buffer (
     .clk                 (quarter_clk),
     .rst                 (quarter_reset),
+    .scan_en             (scan_en),
     .tile_valid          (tile_valid),
     .tile_last           (tile_last),
     .tile_index          (tile_index),

@@ -329,7 +329,7 @@ module fbc_engine (
   // ===========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       // The finished-pair store is free when a pair finishes
       if (transfer) begin
         assert (!pair_valid || pair_take);

@@ -129,7 +129,7 @@ module fbc_engine_pack (
 
   // Rate control keeps every tile within 512 bits
   always_ff @(posedge clk) begin
-    if (!rst && valid) begin
+    if (!rst && !scan_en && valid) begin
       assert ({1'b0, base_chunk, base_fill} + {4'd0, pixel_length} <= 10'd512);
     end
   end

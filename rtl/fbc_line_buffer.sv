@@ -4,6 +4,7 @@
 
 module fbc_line_buffer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_en,
   input  logic         write_set,
   input  logic [7:0]   write_addr,
@@ -33,6 +34,7 @@ module fbc_line_buffer (
   // Banks, word m of a row in bank m
   fbc_sram_256x128 u_set0_bank0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[0]),
     .write_en (set_write[0]),
     .addr     (set_addr[0]),
@@ -42,6 +44,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set0_bank1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[0]),
     .write_en (set_write[0]),
     .addr     (set_addr[0]),
@@ -51,6 +54,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set0_bank2 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[0]),
     .write_en (set_write[0]),
     .addr     (set_addr[0]),
@@ -60,6 +64,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set0_bank3 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[0]),
     .write_en (set_write[0]),
     .addr     (set_addr[0]),
@@ -69,6 +74,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set1_bank0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[1]),
     .write_en (set_write[1]),
     .addr     (set_addr[1]),
@@ -78,6 +84,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set1_bank1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[1]),
     .write_en (set_write[1]),
     .addr     (set_addr[1]),
@@ -87,6 +94,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set1_bank2 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[1]),
     .write_en (set_write[1]),
     .addr     (set_addr[1]),
@@ -96,6 +104,7 @@ module fbc_line_buffer (
 
   fbc_sram_256x128 u_set1_bank3 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .read_en  (set_read[1]),
     .write_en (set_write[1]),
     .addr     (set_addr[1]),
