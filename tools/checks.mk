@@ -118,9 +118,15 @@ $(CHECK_OUT)/%/measure.done: $(CHECK_OUT)/%/inputs.txt
 CHECK_CLOCK_PY = $(CHECK_PYTHON) checks/clock_checks.py
 CHECK_LAYOUT_PY = $(CHECK_PYTHON) checks/layout_checks.py
 
+# A skew miss stands in the pending list under PREFIXskew_CLOCK, each
+# configuration with a prefix of its own.
+CHECK_PENDING        ?= signoff/pending
+CHECK_PENDING_PREFIX ?= checks-
+
 checks-skew: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 	$(CHECK_CLOCK_PY) skew --def $(CHECK_DEF) --measure $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)) \
-	  --clocks $(CHECK_CLOCKS) --crossings $(CHECK_CROSSINGS) --limit $(CHECK_SKEW_LIMIT)
+	  --clocks $(CHECK_CLOCKS) --crossings $(CHECK_CROSSINGS) --limit $(CHECK_SKEW_LIMIT) \
+	  --pending $(CHECK_PENDING) --prefix $(CHECK_PENDING_PREFIX)
 
 checks-insertion: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 	$(CHECK_CLOCK_PY) insertion --def $(CHECK_DEF) --measure $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)) \
@@ -132,7 +138,7 @@ checks-slew: $(foreach m,$(CHECK_SLEW_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 
 crossing-skew: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 	$(CHECK_CLOCK_PY) crossing --def $(CHECK_DEF) --measure $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)) \
-	  --crossings $(CHECK_CROSSINGS) --limit $(CHECK_SKEW_LIMIT) --out-dir $(CROSSING_DIR)
+	  --crossings $(CHECK_CROSSINGS) --limit $(CHECK_SKEW_LIMIT) --out-dir $(CROSSING_DIR) --clocks $(CHECK_CLOCKS)
 
 # Data between the two divided clocks, which the specification's limit does
 # not cover, reported beside it. Endpoints with more paths than the limit
@@ -204,11 +210,24 @@ check_expect_error = $(MAKE) --no-print-directory $(1) > $(CHECK_BAD_DIR)/$(2).l
   if ! grep -q '$(3)' $(CHECK_BAD_DIR)/$(2).log; then echo "checks-bad: $(2) failed, but not on $(3)"; exit 1; fi; \
   echo "checks-bad: $(2) failed without its parasitics, as it must"
 
+# The skew check on its own: with no pending rows, and with the clk_core
+# row's figures lowered below the measurement
+.PHONY: checks-skew-bad
+checks-skew-bad: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
+	@mkdir -p $(CHECK_BAD_DIR)
+	@echo "=== skew with a 5 ps limit and no pending rows"
+	@: > $(CHECK_BAD_DIR)/pending_empty
+	@$(call check_expect_miss,checks-skew CHECK_SKEW_LIMIT=5 CHECK_PENDING=$(CHECK_BAD_DIR)/pending_empty,skew,func ss clk_core skew)
+	@echo "=== skew against a copy of the pending list whose clk_core row reads 1.0 ps"
+	@sed -E 's/^($(CHECK_PENDING_PREFIX)skew_clk_core +)[0-9.]+ ps at SS and [0-9.]+ ps at FF/\11.0 ps at SS and 1.0 ps at FF/' \
+	  $(CHECK_PENDING) > $(CHECK_BAD_DIR)/pending_low
+	@if cmp -s $(CHECK_PENDING) $(CHECK_BAD_DIR)/pending_low; then echo "checks-bad: no $(CHECK_PENDING_PREFIX)skew_clk_core row to lower"; exit 1; fi
+	@$(call check_expect_miss,checks-skew CHECK_PENDING=$(CHECK_BAD_DIR)/pending_low,skew_row,func ss clk_core skew)
+
 checks-bad: $(foreach m,$(CHECK_MEASURES),$(CHECK_OUT)/$(m)/measure.done)
 	@mkdir -p $(CHECK_BAD_DIR) $(CHECK_BAD_DIR)/nospef/$(CHECK_STAGE)
 	@cp $(CHECK_DEF) $(CHECK_BAD_DIR)/nospef/$(CHECK_STAGE)/fbc.def
-	@echo "=== skew with a 5 ps limit"
-	@$(call check_expect_miss,checks-skew CHECK_SKEW_LIMIT=5,skew,func ss clk_core skew)
+	@$(MAKE) --no-print-directory checks-skew-bad
 	@echo "=== insertion with a 100 ps ceiling"
 	@$(call check_expect_miss,checks-insertion CHECK_CORE_CEILING=100 CHECK_DIVIDED_CEILING=100,insertion,func ss clk_core insertion)
 	@echo "=== slew with a copy of the SDC that limits clock slew to 5 ps"

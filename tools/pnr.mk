@@ -169,7 +169,8 @@ $(FLOW_BUILD)/%/report.txt: $(FLOW_BUILD)/%/fbc.odb $(REPORT_INPUTS)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place cts-trial cts-tree cts route eco final layout-picture layout-picture-routed check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts-trial cts-tree cts route eco final layout-picture layout-picture-routed check-floorplan check-floorplan-bad \
+        check-floorplan-setting-bad
 
 floorplan: $(FLOW_BUILD)/scan_swap/fbc.odb
 
@@ -271,6 +272,18 @@ check-floorplan-bad: $(FLOW_BUILD)/place/fbc.odb
 	  > $(CHECK_BAD)/check.log 2>&1; status=$$?; cat $(CHECK_BAD)/check.log; \
 	  if [ $$status -ne 1 ]; then echo "check-floorplan-bad: the check ended $$status on a turned macro, not 1"; exit 1; fi; \
 	  echo "check-floorplan-bad: the check failed on the turned macro, as it must"
+
+# The same check on the same placed design, with CORE_UTILIZATION at 58 in
+# its environment, must fail on that setting.
+check-floorplan-setting-bad: $(FLOW_BUILD)/place/fbc.odb
+	@mkdir -p $(CHECK_BAD)
+	@CORE_UTILIZATION=58 $(PYTHON) flow/check_floorplan.py --config flow/config.mk $(if $(FBC_VARIANT),flow/$(FBC_VARIANT).mk) \
+	  --regions $(FLOW_BUILD)/floorplan/regions.json --lefs $(PICTURE_LEFS) $(CHECK_DEFS) \
+	  > $(CHECK_BAD)/setting.log 2>&1; status=$$?; grep -E '^(FAIL|check_floorplan)|environment' $(CHECK_BAD)/setting.log; \
+	  if [ $$status -ne 1 ]; then echo "$@: the check ended $$status with CORE_UTILIZATION at 58, not 1"; exit 1; fi; \
+	  if ! grep -q '^FAIL  CORE_UTILIZATION ' $(CHECK_BAD)/setting.log; then \
+	    echo "$@: the check failed, but not on CORE_UTILIZATION"; exit 1; fi; \
+	  echo "$@: the check failed on CORE_UTILIZATION at 58, as it must"
 
 # Hold paths from the compositor inputs at FF, with the buffers behind each
 # input, for the stage INPUT_HOLD_STAGE
