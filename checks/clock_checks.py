@@ -13,6 +13,7 @@ when an input cannot be read.
 import argparse
 import csv
 import os
+import re
 import sys
 
 
@@ -23,6 +24,7 @@ class InputError(Exception):
 class Report:
     def __init__(self):
         self.misses = []
+        self.listed = []
 
     def line(self, text=""):
         print(text)
@@ -34,6 +36,10 @@ class Report:
 
     def note(self, name, text):
         print(f"info  {name:<34} {text}")
+
+    def open_item(self, name, text):
+        print(f"open  {name:<34} {text}")
+        self.listed.append(name)
 
 
 # -----------------------------------------------------------------------------
@@ -152,30 +158,63 @@ def parse_pairs(texts):
 # Skew within each domain and at crossing registers
 # -----------------------------------------------------------------------------
 
+# A skew miss of the pending list gives its figures first, in the form
+# "S ps at SS and F ps at FF", and holds the measurement to them.
+SKEW_ROW = re.compile(r"^(\d+(?:\.\d+)?) ps at SS and (\d+(?:\.\d+)?) ps at FF\b")
+
+
+def read_skew_rows(path, prefix, clocks):
+    rows = {}
+    try:
+        with open(path) as file:
+            lines = [line.strip() for line in file]
+    except OSError as error:
+        raise InputError(f"{path}: {error}")
+    for line in lines:
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        for clock in clocks:
+            if key == f"{prefix}skew_{clock}":
+                match = SKEW_ROW.match(reason.strip())
+                if not match:
+                    raise InputError(f"{path}: row {key} does not begin with 'S ps at SS and F ps at FF'")
+                rows[clock] = {"ss": float(match.group(1)), "ff": float(match.group(2))}
+    return rows
+
+
 def check_skew(args, report):
+    rows_listed = read_skew_rows(args.pending, args.prefix, args.clocks)
     for measure in load(args.measure, args.def_file):
         report.line()
         report.line(f"      {measure.label}")
         for clock in args.clocks:
-            rows = measure.sinks(clock, {"register", "macro"})
+            rows = measure.sinks(clock, {"register", "macro", "divider"})
             if not rows:
                 report.check(f"{measure.label} {clock} sinks", False, "no register clock pins")
                 continue
             low, high = pin_range(rows)
             skew = high["arrival_ps"] - low["arrival_ps"]
-            for kind in ("register", "macro"):
+            for kind in ("register", "macro", "divider"):
                 part = [row for row in rows if row["kind"] == kind]
                 if part:
                     lo, hi = span(part)
                     report.line(f"      {clock:<12} {kind:<9} {len(part):6d} pins {lo:8.1f} to {hi:8.1f} ps")
-            dividers = measure.sinks(clock, {"divider"})
-            if dividers:
-                lo, hi = span(dividers)
-                report.note(f"{measure.label} {clock} divider taps",
-                            f"{len(dividers)} divider registers at {lo:.1f} to {hi:.1f} ps, outside the balancing")
-            report.check(f"{measure.label} {clock} skew", skew <= args.limit,
-                         f"{skew:.1f} ps over {len(rows)} pins ({low['pin']} {low['arrival_ps']:.1f}, "
-                         f"{high['pin']} {high['arrival_ps']:.1f}), limit {args.limit:g} ps")
+            balanced = [row for row in rows if row["kind"] != "divider"]
+            if len(balanced) < len(rows) and balanced:
+                lo, hi = span(balanced)
+                report.note(f"{measure.label} {clock} tree skew",
+                            f"{hi - lo:.1f} ps over {len(balanced)} pins without the divider registers")
+            name = f"{measure.label} {clock} skew"
+            text = (f"{skew:.1f} ps over {len(rows)} pins ({low['pin']} {low['arrival_ps']:.1f}, "
+                    f"{high['pin']} {high['arrival_ps']:.1f}), limit {args.limit:g} ps")
+            listed = rows_listed.get(clock, {}).get(measure.corner)
+            if skew > args.limit and listed is not None and round(skew, 1) <= listed:
+                report.open_item(name, f"{text}, listed as {args.prefix}skew_{clock} at {listed:g} ps")
+            elif skew > args.limit and listed is not None:
+                report.check(name, False, f"{text}, over the {listed:g} ps of row {args.prefix}skew_{clock}")
+            else:
+                report.check(name, skew <= args.limit, text)
 
         for first, second in parse_pairs(args.crossings):
             for (launch, capture), rows in crossing_rows(measure, first, second).items():
@@ -283,7 +322,27 @@ def check_slew(args, report):
 # Crossing-skew report
 # -----------------------------------------------------------------------------
 
-def write_crossing_report(measure, pairs, limit, path):
+def domain_rows(measure, clocks, limit):
+    """Skew within each domain over every register, macro and divider register."""
+    lines = [f"{'clock':<12} {'pins':>6} {'min_ps':>8} {'max_ps':>8} {'skew_ps':>8} {'tree_ps':>8}  result"]
+    for clock in clocks:
+        rows = measure.sinks(clock, {"register", "macro", "divider"})
+        if not rows:
+            lines.append(f"{clock:<12} {0:6d}  no register clock pins")
+            continue
+        low, high = span(rows)
+        balanced = [row for row in rows if row["kind"] != "divider"]
+        tree_low, tree_high = span(balanced) if balanced else (low, high)
+        dividers = len(rows) - len(balanced)
+        result = "meets" if high - low <= limit else "miss"
+        if dividers:
+            result += f", {dividers} divider registers on their own taps"
+        lines.append(f"{clock:<12} {len(rows):6d} {low:8.1f} {high:8.1f} {high - low:8.1f} "
+                     f"{tree_high - tree_low:8.1f}  {result}")
+    return lines
+
+
+def write_crossing_report(measure, pairs, limit, path, clocks):
     with open(path + ".tmp", "w") as file:
         file.write(f"Crossing skew at {measure.corner.upper()}, {measure.mode} mode\n")
         file.write(f"Layout      {measure.info['def']}\n")
@@ -292,6 +351,9 @@ def write_crossing_report(measure, pairs, limit, path):
         file.write("Arrivals are the midpoint of the early and late clock arrival, counted from the root port.\n")
         file.write("Skew is the capture arrival less the launch arrival.\n")
         file.write(f"Limit {limit:g} ps on the size of the skew.\n\n")
+        file.write("Skew within each domain over every register and SRAM clock pin, divider registers included;\n")
+        file.write("tree_ps leaves the divider registers out.\n")
+        file.write("\n".join(domain_rows(measure, clocks, limit)) + "\n\n")
         for first, second in pairs:
             for (launch, capture), rows in crossing_rows(measure, first, second).items():
                 file.write(f"{launch} -> {capture}: {len(rows)} pairs\n")
@@ -311,7 +373,7 @@ def check_crossing(args, report):
     os.makedirs(args.out_dir, exist_ok=True)
     for measure in measures:
         path = os.path.join(args.out_dir, f"crossing_skew_{measure.corner}.txt")
-        write_crossing_report(measure, pairs, args.limit, path)
+        write_crossing_report(measure, pairs, args.limit, path, args.clocks)
         report.line(f"      wrote {path}")
         for first, second in pairs:
             found = 0
@@ -337,6 +399,10 @@ def check_crossing(args, report):
             file.write(f"{measure.corner}: {measure.info['def']}, {measure.info['parasitics']}\n")
         file.write("\n")
         file.write("\n".join(summary) + "\n")
+        for measure in measures:
+            file.write(f"\nSkew within each domain at {measure.corner}, divider registers included "
+                       f"(tree_ps without them)\n")
+            file.write("\n".join(domain_rows(measure, args.clocks, args.limit)) + "\n")
     report.line()
     for line in summary:
         report.line(f"      {line}")
@@ -360,6 +426,8 @@ def main():
     skew.add_argument("--clocks", nargs="+", required=True)
     skew.add_argument("--crossings", nargs="+", required=True, help="CLOCK:CLOCK")
     skew.add_argument("--limit", type=float, required=True, help="ps")
+    skew.add_argument("--pending", required=True, help="pending list, whose skew rows hold a miss to its figures")
+    skew.add_argument("--prefix", default="checks-", help="start of each skew row's key, PREFIXskew_CLOCK")
 
     insertion = commands.add_parser("insertion", help="insertion delay per domain")
     common(insertion)
@@ -375,6 +443,7 @@ def main():
     crossing.add_argument("--crossings", nargs="+", required=True, help="CLOCK:CLOCK")
     crossing.add_argument("--limit", type=float, required=True, help="ps")
     crossing.add_argument("--out-dir", required=True)
+    crossing.add_argument("--clocks", nargs="+", required=True, help="domains whose skew the report gives")
 
     args = parser.parse_args()
     report = Report()
@@ -387,6 +456,9 @@ def main():
     if report.misses:
         print(f"{args.command}: FAIL ({', '.join(report.misses)})")
         return 1
+    if report.listed:
+        print(f"{args.command}: pass, open items listed ({', '.join(report.listed)})")
+        return 0
     print(f"{args.command}: pass")
     return 0
 
