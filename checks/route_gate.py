@@ -14,6 +14,10 @@ ZERO_FIGURES = ["route_violations", "violations_after_fill", "antennas", "wiring
 # Gcell edges over capacity at the first global route and after repair
 OVERFLOW_FIGURES = ["global_route_overflow", "repaired_route_overflow"]
 
+# Counts that an overflow row of the pending list records, after repair and
+# at the first global route, in that order
+OVERFLOW_ROW = re.compile(r"^(\d+) gcell edges? one track over after .*? repair \((\d+) at its first global route\)")
+
 SLACK_HEADER = re.compile(r"^mode\s+group\s+scene\s+check\s+wns_ps\s+tns_ps\s+ends$")
 SLACK_LINE = re.compile(r"^(func|shift)\s+(.+?)\s+(\S+)\s+(setup|hold)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(\d+)$")
 BUDGET_HEADER = re.compile(r"^clock\s+sinks\s+min_ps\s+mean_ps\s+max_ps\s+skew_ps\s+budget_ps\s+result$")
@@ -25,13 +29,24 @@ class Unreadable(Exception):
 
 
 def read_pending(path):
+    """Names of the rows, and the counts of each overflow row by figure."""
     names = set()
+    overflow = {}
     with open(path) as handle:
         for line in handle:
             line = line.strip()
-            if line and not line.startswith("#"):
-                names.add(line.split()[0])
-    return names
+            if not line or line.startswith("#"):
+                continue
+            parts = line.split(None, 1)
+            names.add(parts[0])
+            if parts[0].endswith("route_overflow"):
+                match = OVERFLOW_ROW.match(parts[1] if len(parts) > 1 else "")
+                if not match:
+                    raise Unreadable(f"row {parts[0]} of {path} gives no counts after repair and at the first "
+                                     f"global route")
+                overflow[parts[0]] = {"repaired_route_overflow": int(match.group(1)),
+                                      "global_route_overflow": int(match.group(2))}
+    return names, overflow
 
 
 def read_report(path):
@@ -87,34 +102,43 @@ def main():
     args = parser.parse_args()
 
     try:
-        pending = read_pending(args.pending)
+        pending, overflow_rows = read_pending(args.pending)
         figures, slacks, budgets = read_report(args.report)
         route_figures, _, _ = read_report(args.route_report)
         for name in OVERFLOW_FIGURES:
-            if name not in route_figures:
+            if not re.fullmatch(r"\d+", route_figures.get(name, "")):
                 raise Unreadable(f"no figure {name} in {args.route_report}")
     except (OSError, Unreadable) as error:
-        print(f"route gate: {args.report} or {args.route_report} cannot be read: {error}")
+        print(f"route gate: {args.report}, {args.route_report} or {args.pending} cannot be read: {error}")
         return 2
 
     misses = 0
     listed = 0
 
-    def judge(name, ok, text):
+    def show(status, name, text):
         nonlocal misses, listed
-        if ok:
-            status = "pass"
-        elif name in pending:
-            status = "open"
+        if status == "open":
             listed += 1
-        else:
-            status = "FAIL"
+        elif status == "FAIL":
             misses += 1
         print(f"{status:5} {name:34} {text}")
 
+    def judge(name, ok, text):
+        show("pass" if ok else "open" if name in pending else "FAIL", name, text)
+
+    # Each overflow figure is held to the count that its row records
+    key = f"{args.prefix}route_overflow"
+    row = overflow_rows.get(key)
     for name in OVERFLOW_FIGURES:
         value = int(route_figures[name])
-        judge(f"{args.prefix}route_overflow", value == 0, f"{name} {value} gcell edges (must be 0)")
+        if value == 0:
+            show("pass", key, f"{name} 0 gcell edges")
+        elif row is None:
+            show("FAIL", key, f"{name} {value} gcell edges (must be 0, no row in {args.pending})")
+        elif value <= row[name]:
+            show("open", key, f"{name} {value} gcell edges, at or under the row's {row[name]}")
+        else:
+            show("FAIL", key, f"{name} {value} gcell edges, over the row's {row[name]}")
 
     for name in ZERO_FIGURES:
         value = int(figures[name])

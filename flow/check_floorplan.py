@@ -7,8 +7,10 @@
 
 Reads the floorplan, global placement and placed DEFs, the LEFs and the
 layout settings, and optionally the DEFs of a reference layout whose die,
-macros, pins and fences the layout must keep. Prints every figure and exits
-1 on any miss, or 2 when an input cannot be read.
+macros, pins and fences the layout must keep. Utilization, aspect and region
+density are held to the specification's figures, in the settings as well as
+in the layout. Prints every figure and exits 1 on any miss, or 2 when an
+input cannot be read.
 """
 
 import argparse
@@ -19,6 +21,20 @@ import re
 import sys
 
 FAILURES = []
+
+# -----------------------------------------------------------------------------
+# Floorplan figures of the specification
+# -----------------------------------------------------------------------------
+
+# Every configuration sizes its core by these, and so must the settings.
+UTILIZATION    = 63.0    # cells and macros over the core at the start, percent
+ASPECT         = 1.4     # die width over height
+REGION_DENSITY = 65.0    # cell density of a region after global placement, percent
+
+# Settings that the check reads, all of which must be given
+SETTINGS = ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "REGION_DENSITY", "MACRO_PLACE_HALO", "SRAM_CHANNEL_MIN",
+            "SCAN_CHAINS", "SCAN_NO_TAIL")
+LAYER_SETTINGS = ("MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER")
 
 
 def report(name, ok, text):
@@ -56,6 +72,28 @@ def read_settings(path, within=()):
             if match and "$(" not in match.group(2):
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+# A make recipe's environment holds the value that make used for each
+# exported setting, from a file, the command line or the environment, so a
+# value found there stands over the files' value.
+def apply_environment(settings, files):
+    for name in SETTINGS + LAYER_SETTINGS:
+        value = os.environ.get(name)
+        if value is not None and value != settings.get(name):
+            given = settings.get(name, "nothing")
+            print(f"      {name} {value} from the environment, {given} in {' '.join(files)}")
+            settings[name] = value
+
+
+def number(settings, name):
+    try:
+        value = float(settings[name])
+    except ValueError:
+        raise ValueError(f"{name} {settings[name]!r} is not a number") from None
+    if not value > 0:
+        raise ValueError(f"{name} {settings[name]!r} is not above zero")
+    return value
 
 
 # Make looks for an include in its working folder. The folder of the file
@@ -191,7 +229,22 @@ def read_def(path, want_nets=False):
 # Rules
 # -----------------------------------------------------------------------------
 
-def check_outline(settings, cells, floorplan):
+# A setting that differs from the figure is a miss even where the layout
+# still meets the figure, since the next floorplan is sized by the setting.
+def check_settings(settings):
+    utilization = number(settings, "CORE_UTILIZATION")
+    report("CORE_UTILIZATION", utilization == UTILIZATION,
+           f"{utilization:g}% against the specification's {UTILIZATION:g}%")
+    ratio = number(settings, "CORE_ASPECT_RATIO")
+    report("CORE_ASPECT_RATIO", abs(1.0 / ratio - ASPECT) < 0.0005,
+           f"{settings['CORE_ASPECT_RATIO']} height over width, {1.0 / ratio:.3f}:1 against the specification's "
+           f"{ASPECT:g}:1")
+    density = number(settings, "REGION_DENSITY")
+    report("REGION_DENSITY", density == REGION_DENSITY,
+           f"{density:g}% against the specification's {REGION_DENSITY:g}%")
+
+
+def check_outline(cells, floorplan):
     rows = floorplan["rows"]
     if not rows:
         report("utilization", False, "the floorplan DEF has no rows")
@@ -208,17 +261,15 @@ def check_outline(settings, cells, floorplan):
         if cell["class"] != "CORE WELLTAP":
             used += cell["width"] * cell["height"]
     utilization = 100.0 * used / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    report("utilization", abs(utilization - target) <= 1.0,
+    report("utilization", abs(utilization - UTILIZATION) <= 1.0,
            f"{utilization:.2f}% at the start (cells and macros over a core of {core_area:.0f} um2), "
-           f"target {target:g} +/- 1")
+           f"target {UTILIZATION:g} +/- 1")
 
     die = floorplan["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    target = 1.0 / float(settings["CORE_ASPECT_RATIO"])
-    report("aspect", abs(aspect - target) <= 0.02,
+    report("aspect", abs(aspect - ASPECT) <= 0.02,
            f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, width over height {aspect:.3f}, "
-           f"target {target:.2f} +/- 0.02")
+           f"target {ASPECT:.2f} +/- 0.02")
 
 
 def cells_row_height(cells):
@@ -521,8 +572,8 @@ def check_scan(settings, cells, placed):
 # Density after global placement
 # -----------------------------------------------------------------------------
 
-def check_density(settings, cells, layout, placed):
-    limit = float(settings["REGION_DENSITY"])
+def check_density(cells, layout, placed):
+    limit = REGION_DENSITY
     boxes = dict(("region " + n, b) for n, b in layout["zones"].items())
     boxes.update(("fence " + n, b) for n, b in placed["regions"].items())
     if len(placed["regions"]) != len(layout["fences"]):
@@ -724,20 +775,23 @@ def main():
         placed = read_def(args.placed, want_nets=True)
         reference = read_def(args.reference) if args.reference else None
         reference_global = read_def(args.reference_global) if args.reference_global else reference
-        for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_PLACE_HALO", "SRAM_CHANNEL_MIN",
-                    "SCAN_CHAINS", "SCAN_NO_TAIL", "REGION_DENSITY"):
+        apply_environment(settings, args.config)
+        for key in SETTINGS:
             if key not in settings:
                 raise ValueError(f"{' '.join(args.config)}: no {key}")
+        for key in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "REGION_DENSITY"):
+            number(settings, key)
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
 
-    check_outline(settings, cells, floorplan)
+    check_settings(settings)
+    check_outline(cells, floorplan)
     check_macros(settings, cells, placed)
     check_pins(settings, layers, placed)
     check_layers(settings)
     check_scan(settings, cells, placed)
-    check_density(settings, cells, layout, global_place)
+    check_density(cells, layout, global_place)
     if reference:
         check_reference_die([floorplan, global_place, placed], reference)
         check_reference_macros(cells, placed, reference)

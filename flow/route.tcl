@@ -25,8 +25,9 @@ set_routing_layers \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 
-# An overflow stops the stage here: detailed routing starts only from a
-# clean global route.
+# Only an overflow above GRT_OVERFLOW_LIMIT stops the stage. A smaller one
+# goes on to repair and detailed routing, and the route gate holds it to the
+# counts recorded in its row of signoff/pending.
 set congestion [file join [stage_dir route] congestion.rpt]
 global_route -congestion_report_file $congestion -verbose
 set overflow [global_overflow $congestion]
