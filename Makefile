@@ -25,7 +25,7 @@ test:
 # Routed-stage gate
 # -----------------------------------------------------------------------------
 
-.PHONY: check-route check-route-bad
+.PHONY: check-route check-route-bad check-route-overflow-bad
 
 ROUTE_REPORT = $(BUILD)/flow/final/report.txt
 ROUTE_STAGE  = $(BUILD)/flow/route/report.txt
@@ -44,6 +44,29 @@ check-route-bad:
 	  if [ $$status -ne 1 ]; then echo "check-route-bad: the gate ended $$status, not 1"; exit 1; fi; \
 	  echo "check-route-bad: the gate failed on a negative hold slack, as it must"
 
+# Counts of the overflow row whose name starts with the argument, after
+# repair and at the first global route, and both figures of a route stage's
+# report raised to the counts given
+OVERFLOW_COUNTS = s/^$(1)route_overflow +([0-9]+) gcell edges? one track over after .* repair \(([0-9]+) at its first global route\).*/\1 \2/p
+OVERFLOW_RAISE  = $$1 == "global_route_overflow" { $$2 = global; raised++ } \
+                  $$1 == "repaired_route_overflow" { $$2 = repaired; raised++ } { print } END { exit raised != 2 }
+
+# The gate must fail on a copy of the route stage's report with each
+# overflow figure one over the count of the row flow-route_overflow.
+check-route-overflow-bad:
+	@mkdir -p $(ROUTE_BAD)
+	@set -- $$(sed -nE '$(call OVERFLOW_COUNTS,flow-)' signoff/pending); \
+	  if [ $$# -ne 2 ]; then echo "$@: no counts in the row flow-route_overflow of signoff/pending"; exit 1; fi; \
+	  awk -v repaired=$$(($$1 + 1)) -v global=$$(($$2 + 1)) '$(OVERFLOW_RAISE)' $(ROUTE_STAGE) > $(ROUTE_BAD)/route_stage.txt || \
+	    { echo "$@: $(ROUTE_STAGE) does not hold both overflow figures"; exit 1; }; \
+	  grep -E '^(global|repaired)_route_overflow' $(ROUTE_BAD)/route_stage.txt
+	@python3 checks/route_gate.py --report $(ROUTE_REPORT) --route-report $(ROUTE_BAD)/route_stage.txt --pending signoff/pending \
+	  > $(ROUTE_BAD)/overflow_gate.log 2>&1; status=$$?; grep -E '^(FAIL|route gate)' $(ROUTE_BAD)/overflow_gate.log; \
+	  if [ $$status -ne 1 ]; then echo "$@: the gate ended $$status, not 1"; exit 1; fi; \
+	  if [ $$(grep -c '^FAIL  flow-route_overflow ' $(ROUTE_BAD)/overflow_gate.log) -ne 2 ]; then \
+	    echo "$@: the gate failed, but not on both overflow figures"; exit 1; fi; \
+	  echo "$@: the gate failed on both overflow figures over their row, as it must"
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
@@ -56,7 +79,7 @@ check-route-bad:
 
 SIGNOFF_ARGS ?=
 OWN_DIR       = $(BUILD)/own
-OWN_CHECKS    = sim-scan sim-reset4 sim-divider checks hold-account flat-check views-sdc-compare
+OWN_CHECKS    = sim-scan sim-reset4 sim-divider sim-shift checks checks-skew-bad hold-account flat-check views-sdc-compare
 
 signoff-build:
 	$(MAKE) --no-print-directory final
@@ -262,11 +285,13 @@ $(ECO1_EDITS): $(ECO1_SYNTH) $(SYNTH_NETLIST_FILES) flow/eco_cones.py
 # Own scripts of release 1.1 on the ECO's netlist and layout. The
 # simulations run in the patched copy, on its RTL and bench; the layout
 # checks read the ECO's stages beside the release's copied files.
-.PHONY: eco1-own-checks eco1-views eco1-views-sdc-compare eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account \
+.PHONY: eco1-own-checks eco1-views eco1-views-sdc-compare eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-sim-shift \
+        eco1-checks eco1-checks-skew-bad eco1-hold-account \
         eco1-hold-account-bad eco1-flat-check eco1-route-gate eco1-equiv
 
 ECO1_OWN_DIR    = $(ECO1_BUILD)/own
-ECO1_OWN_CHECKS = eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-checks eco1-hold-account eco1-hold-account-bad \
+ECO1_OWN_CHECKS = eco1-sim-scan eco1-sim-reset4 eco1-sim-divider eco1-sim-shift eco1-checks eco1-checks-skew-bad \
+                  eco1-hold-account eco1-hold-account-bad \
                   eco1-flat-check eco1-route-gate eco1-equiv eco1-clock-bad eco1-views-sdc-compare
 ECO1_ABS        = $(abspath $(ECO1_BUILD))
 
@@ -286,8 +311,15 @@ eco1-sim-reset4:
 eco1-sim-divider:
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) sim-divider
 
+eco1-sim-shift:
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) sim-shift
+
 eco1-checks:
-	$(MAKE) --no-print-directory checks CHECK_FLOW=$(ECO1_FLOW) CHECK_DIR=$(ECO1_BUILD)/checks
+	$(MAKE) --no-print-directory checks CHECK_FLOW=$(ECO1_FLOW) CHECK_DIR=$(ECO1_BUILD)/checks CHECK_PENDING_PREFIX=fbc_eco1-checks-
+
+eco1-checks-skew-bad:
+	$(MAKE) --no-print-directory checks-skew-bad CHECK_FLOW=$(ECO1_FLOW) CHECK_DIR=$(ECO1_BUILD)/checks \
+	  CHECK_PENDING_PREFIX=fbc_eco1-checks-
 
 ECO1_HOLD_ARGS = FLOW_BUILD=$(ECO1_FLOW) HOLD_ACCOUNT_STAGE=eco1 HOLD_ACCOUNT_MARGIN=$(ECO_HOLD_MARGIN) \
   HOLD_ACCOUNT_STAGES="cts=$(ECO1_FLOW)/cts/fbc.def route=$(ECO1_FLOW)/route/fbc.v eco=$(ECO1_FLOW)/eco/fbc.v"
@@ -395,21 +427,25 @@ $(FBC8_SYNTH): $(FBC8_BUILD)/design.json
 # fbc8-NAME runs the release's target NAME there. The release's netlist
 # path, which make exports, is replaced by the copy's.
 FBC8_GOALS = floorplan place cts-trial cts-tree cts route eco final views layout-picture layout-picture-routed \
-             check-floorplan check-floorplan-bad hold-account hold-account-bad equiv equiv-place \
-             sim-bench sim-scan sim-scan-broken sim-reset4 sim-divider checks checks-bad flat-check flat-check-bad \
+             check-floorplan check-floorplan-bad check-floorplan-setting-bad hold-account hold-account-bad equiv equiv-place \
+             sim-bench sim-scan sim-scan-broken sim-reset4 sim-divider sim-shift checks checks-bad checks-skew-bad \
+             flat-check flat-check-bad \
              crossing-skew-divided input-hold pnr-script route-trial views-sdc-compare views-sdc-compare-bad
 FBC8_ARGS ?=
 
 .PHONY: $(addprefix fbc8-,$(FBC8_GOALS)) fbc8-route-gate fbc8-route-gate-bad
 
 $(addprefix fbc8-,$(FBC8_GOALS)): fbc8-%: $(FBC8_SYNTH)
-	$(MAKE) --no-print-directory -C $(FBC8_SRC) $* BUILD=$(FBC8_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v $(FBC8_ARGS)
+	$(MAKE) --no-print-directory -C $(FBC8_SRC) $* BUILD=$(FBC8_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
+	  CHECK_PENDING=$(abspath signoff/pending) CHECK_PENDING_PREFIX=fbc8-checks- $(FBC8_ARGS)
 
 # A derivative's routed-stage gate names its items NAME-flow-*, so that only
 # rows of its own in signoff/pending can stand for a miss of it. Its bad run
 # sets the first fast clk_core hold slack of the final report to -1.0 ps and
-# passes only when the gate then fails. Arguments: the configuration's name
-# and its build folder.
+# passes only when the gate then fails. The overflow bad run raises both
+# overflow figures of the route stage's report one over the counts of the
+# configuration's row and passes only when the gate fails on both.
+# Arguments: the configuration's name and its build folder.
 define route_gate_rules
 $(1)-route-gate:
 	python3 checks/route_gate.py --prefix $(1)-flow- --pending signoff/pending \
@@ -424,6 +460,23 @@ $(1)-route-gate-bad:
 	  > $(2)/flow/route_bad/gate.log 2>&1; status=$$$$?; grep -E '^(FAIL|route gate)' $(2)/flow/route_bad/gate.log; \
 	  if [ $$$$status -ne 1 ]; then echo "$(1)-route-gate-bad: the gate ended $$$$status, not 1"; exit 1; fi; \
 	  echo "$(1)-route-gate-bad: the gate failed on a negative hold slack, as it must"
+
+.PHONY: $(1)-route-gate-overflow-bad
+$(1)-route-gate-overflow-bad:
+	@mkdir -p $(2)/flow/route_bad
+	@set -- $$$$(sed -nE '$$(call OVERFLOW_COUNTS,$(1)-flow-)' signoff/pending); \
+	  if [ $$$$# -ne 2 ]; then echo "$(1)-route-gate-overflow-bad: no counts in the row $(1)-flow-route_overflow of signoff/pending"; exit 1; fi; \
+	  awk -v repaired=$$$$(($$$$1 + 1)) -v global=$$$$(($$$$2 + 1)) '$$(OVERFLOW_RAISE)' $(2)/flow/route/report.txt \
+	    > $(2)/flow/route_bad/route_stage.txt || \
+	    { echo "$(1)-route-gate-overflow-bad: $(2)/flow/route/report.txt does not hold both overflow figures"; exit 1; }; \
+	  grep -E '^(global|repaired)_route_overflow' $(2)/flow/route_bad/route_stage.txt
+	@python3 checks/route_gate.py --prefix $(1)-flow- --pending signoff/pending \
+	  --report $(2)/flow/final/report.txt --route-report $(2)/flow/route_bad/route_stage.txt \
+	  > $(2)/flow/route_bad/overflow_gate.log 2>&1; status=$$$$?; grep -E '^(FAIL|route gate)' $(2)/flow/route_bad/overflow_gate.log; \
+	  if [ $$$$status -ne 1 ]; then echo "$(1)-route-gate-overflow-bad: the gate ended $$$$status, not 1"; exit 1; fi; \
+	  if [ $$$$(grep -c '^FAIL  $(1)-flow-route_overflow ' $(2)/flow/route_bad/overflow_gate.log) -ne 2 ]; then \
+	    echo "$(1)-route-gate-overflow-bad: the gate failed, but not on both overflow figures"; exit 1; fi; \
+	  echo "$(1)-route-gate-overflow-bad: the gate failed on both overflow figures over their row, as it must"
 endef
 
 FBC8_FINAL = $(FBC8_BUILD)/flow/final
@@ -435,8 +488,9 @@ $(eval $(call route_gate_rules,fbc8,$(FBC8_BUILD)))
         fbc8-build
 
 FBC8_OWN_DIR    = $(FBC8_BUILD)/own
-FBC8_OWN_CHECKS = fbc8-sim-scan-final fbc8-sim-reset4 fbc8-sim-divider fbc8-checks fbc8-check-layout fbc8-hold-account \
-                  fbc8-hold-account-bad fbc8-flat-check-final fbc8-route-gate fbc8-route-gate-bad fbc8-equiv-final \
+FBC8_OWN_CHECKS = fbc8-sim-scan-final fbc8-sim-reset4 fbc8-sim-divider fbc8-sim-shift fbc8-checks fbc8-checks-skew-bad \
+                  fbc8-check-layout fbc8-check-floorplan-setting-bad fbc8-hold-account \
+                  fbc8-hold-account-bad fbc8-flat-check-final fbc8-route-gate fbc8-route-gate-bad fbc8-route-gate-overflow-bad fbc8-equiv-final \
                   fbc8-views-sdc-compare
 
 fbc8-sim-scan-final:
@@ -538,7 +592,7 @@ G1250_NETLIST ?= $(FBC8_SYNTH)
 
 $(addprefix fbc8_1250-,$(G1250_GOALS)): fbc8_1250-%: $(G1250_NETLIST) $(G1250_BUILD)/design.json
 	$(MAKE) --no-print-directory -C $(G1250_SRC) $* BUILD=$(G1250_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
-	  FBC8_FLOW=$(FBC8_ABS)/flow $(G1250_ARGS)
+	  FBC8_FLOW=$(FBC8_ABS)/flow CHECK_PENDING=$(abspath signoff/pending) CHECK_PENDING_PREFIX=fbc8_1250-checks- $(G1250_ARGS)
 
 G1250_FINAL = $(G1250_BUILD)/flow/final
 $(eval $(call route_gate_rules,fbc8_1250,$(G1250_BUILD)))
@@ -567,9 +621,10 @@ fbc8_1250-equiv-final:
 # Own scripts of fbc8 on the grade, with the floorplan held to fbc8's,
 # the SRAM input report and the hand-off SDC comparison
 G1250_OWN_DIR    = $(G1250_BUILD)/own
-G1250_OWN_CHECKS = fbc8_1250-sim-scan-final fbc8_1250-sim-reset4 fbc8_1250-sim-divider fbc8_1250-checks \
+G1250_OWN_CHECKS = fbc8_1250-sim-scan-final fbc8_1250-sim-reset4 fbc8_1250-sim-divider fbc8_1250-sim-shift fbc8_1250-checks \
+                   fbc8_1250-checks-skew-bad \
                    fbc8_1250-check-layout fbc8_1250-check-floorplan-fbc8-bad fbc8_1250-sram-inputs fbc8_1250-hold-account \
-                   fbc8_1250-hold-account-bad fbc8_1250-flat-check-final fbc8_1250-route-gate fbc8_1250-route-gate-bad \
+                   fbc8_1250-hold-account-bad fbc8_1250-flat-check-final fbc8_1250-route-gate fbc8_1250-route-gate-bad fbc8_1250-route-gate-overflow-bad \
                    fbc8_1250-equiv-final fbc8_1250-views-sdc-compare fbc8_1250-spare-report fbc8_1250-spare-report-bad
 
 .PHONY: fbc8_1250-own-checks
@@ -625,7 +680,8 @@ $(ECO2_SYNTH): $(ECO2_BUILD)/design.json
 # on its RTL and bench, with the grade's final database as the base of the
 # ECO stage and the grade's settings.
 ECO2_EDITS = eco/eco2.edits
-ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-scan eco2 views layout-picture-routed layout-picture-spares checks \
+ECO2_GOALS = sim-bench sim-verilator sim-reset4 sim-divider sim-shift sim-scan eco2 views layout-picture-routed layout-picture-spares \
+             checks checks-skew-bad \
              equiv-place spare-report spare-report-bad views-sdc-compare sram-inputs
 ECO2_ARGS ?=
 
@@ -633,7 +689,8 @@ ECO2_ARGS ?=
 
 $(addprefix fbc8_1250_eco2-,$(ECO2_GOALS)): fbc8_1250_eco2-%: $(ECO2_BUILD)/design.json
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) $* BUILD=$(ECO2_ABS) SYNTH_NETLIST_FILES=$(FBC8_ABS)/synth/fbc.v \
-	  FBC8_FLOW=$(FBC8_ABS)/flow ECO2_BASE=$(G1250_ABS)/flow ECO2_EDITS=$(abspath $(ECO2_EDITS)) $(ECO2_ARGS)
+	  FBC8_FLOW=$(FBC8_ABS)/flow ECO2_BASE=$(G1250_ABS)/flow ECO2_EDITS=$(abspath $(ECO2_EDITS)) \
+	  CHECK_PENDING=$(abspath signoff/pending) CHECK_PENDING_PREFIX=fbc8_1250_eco2-checks- $(ECO2_ARGS)
 
 # Own scripts of the grade on ECO 2's layout, and the spare report of the
 # base and of ECO 2, which must find every spare of the base in place. The
@@ -642,8 +699,8 @@ ECO2_FLOW       = $(ECO2_BUILD)/flow
 ECO2_FINAL      = $(ECO2_FLOW)/final
 ECO2_OWN_DIR    = $(ECO2_BUILD)/own
 ECO2_OWN_CHECKS = fbc8_1250_eco2-sim-stripe fbc8_1250_eco2-sim-scan-final fbc8_1250_eco2-sim-reset4 fbc8_1250_eco2-sim-divider \
-                  fbc8_1250_eco2-checks fbc8_1250_eco2-flat-check-final \
-                  fbc8_1250_eco2-route-gate fbc8_1250_eco2-route-gate-bad fbc8_1250_eco2-equiv-final \
+                  fbc8_1250_eco2-sim-shift fbc8_1250_eco2-checks fbc8_1250_eco2-checks-skew-bad fbc8_1250_eco2-flat-check-final \
+                  fbc8_1250_eco2-route-gate fbc8_1250_eco2-route-gate-bad fbc8_1250_eco2-route-gate-overflow-bad fbc8_1250_eco2-equiv-final \
                   fbc8_1250_eco2-views-sdc-compare fbc8_1250_eco2-spare-report-base fbc8_1250_eco2-spare-report-final \
                   fbc8_1250_eco2-spare-report-bad
 
@@ -681,8 +738,10 @@ $(eval $(call route_gate_rules,fbc8_1250_eco2,$(ECO2_BUILD)))
 
 fbc8_1250_eco2-own-checks: own-checks-fbc8_1250_eco2
 
-# Tree, reference netlist, ECO stage, views and picture of ECO 2
+# Tree, reference netlist, ECO stage, views and picture of ECO 2. The
+# stage carries the base's hold account, so that account comes first.
 fbc8_1250_eco2-build:
+	$(MAKE) --no-print-directory fbc8_1250-hold-account
 	$(MAKE) --no-print-directory fbc8_1250_eco2-synth
 	$(MAKE) --no-print-directory fbc8_1250_eco2-eco2
 	$(MAKE) --no-print-directory fbc8_1250_eco2-views

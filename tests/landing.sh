@@ -86,6 +86,9 @@ join_steps() {
 # Model and cases
 step model-check python3 model/check_model.py --quick
 
+# Shift mode entered with a band in flight, with the RTL's checks on
+step shift-mode make sim-shift
+
 # Lock, design, bench and coverage, and the mutants beside the rest
 step lock signoff lock
 config_signoff_step bench fbc --only lock,design,bench --out build/signoff/landing-bench
@@ -111,6 +114,7 @@ config_signoff_step fbc8_1250_eco2-bench fbc8_1250_eco2 --only lock,design,bench
 start_steps fbc8 \
   fbc8-layout 'make fbc8-final' \
   fbc8-route-gate 'make fbc8-route-gate' \
+  fbc8-route-gate-overflow-bad 'make fbc8-route-gate-overflow-bad' \
   fbc8-early 'signoff run signoff/fbc8.toml --early build/fbc8/flow/final/fbc.def --out build/signoff/landing-fbc8-early | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"'
 
 # Layout at full size
@@ -120,6 +124,7 @@ step place make place
 step equiv-place make equiv-place
 step floorplan-check make check-floorplan
 step floorplan-check-bad make check-floorplan-bad
+step floorplan-check-setting-bad make check-floorplan-setting-bad
 
 # Clock trees, routing and ECO at full size, then the last netlist, the
 # routed layers and the early sign-off on the final layout
@@ -127,6 +132,7 @@ step cts make cts
 step route make final
 step route-gate make check-route
 step route-gate-bad make check-route-bad
+step route-gate-overflow-bad make check-route-overflow-bad
 step equiv-final make equiv-place EQUIV_STAGE=eco
 step scan-shift make sim-scan
 step scan-shift-broken make sim-scan-broken
@@ -144,7 +150,7 @@ config_signoff_step eco1-bench fbc_eco1 --only lock,design,bench --out build/sig
 # The release's mutants, and the derivative's layout to its final stage,
 # its routed-stage gate and the early sign-off on its final layout
 join_steps mutants mutants
-join_steps fbc8 fbc8-layout fbc8-route-gate fbc8-early
+join_steps fbc8 fbc8-layout fbc8-route-gate fbc8-route-gate-overflow-bad fbc8-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
