@@ -109,7 +109,9 @@ sampled low. Both divided clocks then rise on edge ``E0 + 8``, and every two
 (``clk_half``) and four (``clk_quarter``) core cycles after it. A sync that
 finds the dividers off phase holds both divided clocks low from ``E0 + 2``
 until ``E0 + 8``, so no divided period is shortened, and it restarts the
-block as a reset does. A sync that finds them in phase changes nothing.
+block as a reset does. A sync that finds them in phase changes nothing, except
+that it ends the hold of an earlier off-phase sync (specification, section
+5.1).
 
 The Hagondange-FBC specification (section 5.1) places the sync in the
 chip's clock controller, which must make ``E0 + 8`` one of the common rising
@@ -147,10 +149,13 @@ Step Chip                                      Block
 1    pulls ``rst_n`` low for at least 4 core   The core domain is in reset from the 3rd edge,
      cycles, with ``clk_core`` running         and the divided domains from their own 2nd
                                                edge after that. ``in_ready`` and
-                                               ``out_valid`` are low within 16 edges.
+                                               ``out_valid`` are low within 16 edges, or
+                                               21 when the divided clocks are held
+                                               (specification, section 5.2).
 2    releases ``rst_n``                        All domains stay in reset.
-3    sends a sync, sampled at edge E0          The divider phase is set, and the divided
-                                               clocks rise at ``E0 + 8``.
+3    sends a sync, sampled at edge E0, on the  The divider phase is set, and the divided
+     second ``clk_core`` edge after ``rst_n``  clocks rise at ``E0 + 8``.
+     rises or later
 4    waits                                     The core domain leaves reset at ``E0 + 24``,
                                                ``clk_half`` at ``E0 + 28`` and
                                                ``clk_quarter`` at ``E0 + 32``.

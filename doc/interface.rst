@@ -49,12 +49,21 @@ out_ready       in    1     clk_quarter   the memory port takes the beat
 
 A beat moves on a rising ``clk_half`` edge with ``in_valid`` and ``in_ready``
 high. The compositor holds a valid beat until it moves. ``in_ready`` may fall
-with a beat waiting, and the block then takes it later.
+with a beat waiting, and the block then takes it later. ``in_ready`` does not
+depend on ``in_cfg``, so a packet waits where a pixel beat in its place would.
 
 Pixel beats of a band follow in scanline order (section 2 of the
 specification). The beat that completes a band is taken only in the cycle
-that puts the read of the band's first pair two ``clk_half`` cycles later, so
-``in_ready`` can be low for up to one frame (32 cycles) before it. Other
+that puts the read of the band's first pair two ``clk_half`` cycles later.
+Pairs start in order, ENGINES to a frame (specification, sections 7 and 8), so
+``in_ready`` can be low before that beat until every pair of the earlier
+bands has started. With ``out_ready`` high and the compositor at full rate,
+``in_ready`` is low on up to 316 ``clk_half`` edges before it at seven engines
+and 283 at eight, where a band of P = 1 follows one of P = 64, and on up to 47
+and 31 in a stream of one width (P = 59 at seven engines). These are the largest
+waits of an RTL simulation over every pair of consecutive widths. The pacing
+counts the pairs of earlier bands, not output credits, so under back-pressure
+a completing beat can be taken while the credits hold its band back. Other
 pixel beats are taken as long as a line-buffer set is free.
 
 3.2 Output
@@ -109,9 +118,12 @@ a packet with FS inside a band              the partial band is discarded, the n
                                             the input port stop, in that order
 ``in_valid`` low                            reads of the band wait for its completing beat
 ``rst_n`` low during a transfer             ``in_ready`` and ``out_valid`` fall within 16 ``clk_core``
-                                            cycles, every band in flight is lost
+                                            cycles, or 21 when the divided clocks are held
+                                            (specification, section 5.2), every band in
+                                            flight is lost
 off-phase sync during a transfer            as ``rst_n``, from edge ``E0 + 2``
-in-phase sync                               no effect
+in-phase sync                               no effect, except that it ends the hold of an earlier
+                                            off-phase sync (specification, section 5.1)
 =========================================== ==============================================================
 
 After a reset or an off-phase sync the input port drops beats until a packet
@@ -140,4 +152,6 @@ div_sync                     clk_core         input delay 0.40 ns
 ============================ ================ ==========================
 
 The band latency, counted as in section 10 of the specification, is fixed for
-each engine count and stripe width.
+each engine count and stripe width, and is ``2P + 32 + 2 floor((P + 5) / 7)``
+``clk_quarter`` cycles at seven engines and ``2P + 33`` at eight, for P = 1 to
+64.

@@ -279,9 +279,11 @@ and only a sync changes their phase. Both divided clocks rise together on one
 the ``clk_core`` edge that first samples ``div_sync`` high after it was low.
 After a sync, both divided clocks rise on edge ``E0 + 8`` and then every two
 (``clk_half``) and four (``clk_quarter``) core cycles. A sync that finds the
-dividers already in that phase changes nothing. One that finds them off phase
-holds both divided clocks low from edge ``E0 + 2`` until they rise on
-``E0 + 8``, so no divided period is ever shortened. The compositor and the
+dividers already in that phase changes nothing, except that it ends the hold
+of an earlier off-phase sync, after which ``clk_half`` can rise two edges after
+its own E0. One that finds them off phase holds both divided clocks low from
+edge ``E0 + 2`` until they rise on ``E0 + 8``, so no divided period is ever
+shortened. The compositor and the
 memory port derive their own divided clocks from the same root, and the
 chip's clock controller places the sync so that ``E0 + 8`` is one of their
 common rising edges.
@@ -304,7 +306,9 @@ Event                                Result
 ==================================== =====================================================
 ``rst_n`` falls                      the core domain is in reset from the 3rd edge after it
                                      and the divided domains from their own 2nd edge after that;
-                                     ``in_ready`` and ``out_valid`` are low within 16 edges
+                                     ``in_ready`` and ``out_valid`` are low within 16 edges, or
+                                     within 21 when the divided clocks are held during them
+                                     (22 from power-up)
 ``rst_n`` rises                      all domains stay in reset
 first sync after ``rst_n`` rises     sets the phase (section 5.1) at edge E0
 edge ``E0 + 24``                     the core domain leaves reset
@@ -314,13 +318,28 @@ edge ``E0 + 34``                     ``in_ready`` rises; the input port drops be
                                      a packet with FS
 ==================================== =====================================================
 
+``in_ready`` is low from the first ``clk_half`` edge after the core domain
+enters reset (after ``E0 + 8`` for an off-phase sync), and a beat taken on
+that edge is dropped. The divided domains are in reset from their own 2nd
+edge, and their flops, ``out_valid`` included, clear on the 3rd. With ``rst_n``
+falling after edge F, ``out_valid`` is therefore low by edge ``F + 15``. Every
+edge on which the divided clocks are held (section 5.1) delays it by one, up
+to six after a sync and seven from power-up, where the divider's hold window
+is random, so the bound is ``F + 21``, or ``F + 22`` from power-up.
+
+``rst_n`` passes a two-flop synchronizer, so the first ``clk_core`` edge after
+it rises can go either way. The releasing sync must be sampled on the second
+``clk_core`` edge after ``rst_n`` rises or later, because an earlier one can
+count as a sync during reset.
+
 A sync that finds the dividers off phase while the block runs asserts the
 three domain resets from edge ``E0 + 2`` and releases them as in the table,
 from ``E0 + 24``. The bands in flight are dropped, and so is a packet taken
 before ``in_ready`` rises at ``E0 + 34``, FS included, so the compositor
 sends the frame's FS packet after that edge. A sync during reset moves
-the divider phase but does not release the resets. An in-phase sync changes
-nothing.
+the divider phase but does not release the resets. Apart from the first sync
+after ``rst_n`` rises, which releases the resets in either phase, an in-phase
+sync changes nothing.
 
 5.3 Modes
 ---------
@@ -340,7 +359,10 @@ A chain never crosses from one clock tree to another, so no lock-up latch is
 needed. Chains are split between the domains in proportion to their flop
 counts. No chain ends on a synchronizer's first stage. The scan ports stand
 in the RTL, with ``scan_out`` tied low there, and the chains are stitched in
-the layout. Clock gates take ``scan_en`` as their test enable.
+the layout. Clock gates take ``scan_en`` as their test enable. The RTL's
+assertions are masked while ``scan_en`` is high, because function is
+undefined in shift mode. They stay on in capture cycles (``scan_mode`` high,
+``scan_en`` low), where they can fire on state that a shift left.
 
 6 Ports
 =======
@@ -394,7 +416,9 @@ taken exactly two ``clk_half`` cycles before the read of that band's first
 tile pair. The read schedule of section 8 fixes when that read can happen,
 counting the pairs of earlier bands that are still to start. The band's reads
 then always begin at the same point after its completion, whatever the
-compositor's pace, which fixes the band latency.
+compositor's pace, which fixes the band latency. The pacing counts the pairs
+of earlier bands, not output credits, so under back-pressure a completing beat
+can be taken while the credits hold its band back.
 
 8 Distributor and engines
 =========================
@@ -461,7 +485,11 @@ edge that takes a band's completing beat to the ``clk_quarter`` edge that moves
 the band's last output beat: it is the number of ``clk_quarter`` edges after
 the first one, up to and including the second. It is the same count for
 every band and every run with the same ENGINES and P, as long as the output
-is not back-pressured, and again once a backlog has drained.
+is not back-pressured, and again for every band that completes
+``2 x (76 + 1024 / ENGINES)`` ``clk_quarter`` cycles or more after ``out_ready``
+was last low. The credit count that decides when a backlog has drained is not
+seen at the ports, and a band that completes just after the port first idles
+can still be a cycle late.
 
 The output credit limit is ``RELEASE_BASE + 6 x ENGINES - 28`` tiles, with
 ``RELEASE_BASE = (70 + 8) / 4 + 6 = 25`` (39 tiles at seven engines). At eight
@@ -470,8 +498,9 @@ engines and full rate the count of tiles started and not yet sent peaks at
 stalls a full-rate stream, and any backlog stalls a start until it drains.
 
 The limit is ``76 + 1024 / ENGINES``. The count for every N at full width is
-listed below. Counts for other widths follow ``fbc_pkg::release_q`` (at seven engines,
-34 for P = 1, 106 for P = 32 and 162 for P = 57).
+listed below. At width P the count is ``2P + 32 + 2 floor((P + 5) / 7)``
+``clk_quarter`` cycles at seven engines and ``2P + 33`` at eight, for P = 1 to
+64 (34 and 35 for P = 1, 106 and 97 for P = 32).
 
 ==== ============ ======= ========
 N    Read part    Limit   Measured
@@ -495,7 +524,8 @@ middle of its workload run. Where a band is not a whole number of frames, the
 band boundaries fall at different slots and that window reads off the true
 rate (7.879 Gpixel/s at seven engines, 1.3% high, and 6.600 at six, 1% low). A stripe narrower than ``16 x ENGINES`` pixels, or
 one whose P is not a multiple of ENGINES, is limited by the two line-buffer
-sets, because a set is written only after its last read.
+sets, because a set is written only after its last read. Widths whose P is a
+multiple of ENGINES run at one pixel per engine per core cycle as well.
 
 11 Floorplan
 ============
