@@ -716,3 +716,75 @@ run yet it gives the test that will cover it, after "Open:".
        at FF on the base: flow +7.1 ps, sign-off +4.7 ps (runs g1250-r7,
        g1250-s7); on ECO 2: flow +7.1 ps, sign-off +4.7 ps (runs eco2-r4,
        eco2-s2). Closed.
+
+8 Shift mode and check strength
+===============================
+
+Release 2.2's RTL checks and the project's own scripts were reviewed
+against the two signed-off modes and the requirements' limits. Rows S1 to S4
+are the findings. The last column gives the test or run that covers each
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 32 28
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - low
+     - The RTL's assertions were enabled by the domain reset alone. In
+       shift mode every clock is ``clk_scan`` and the tester holds
+       ``rst_n`` high, so with a band in the engines the engine's row bus
+       check fired on the third ``clk_scan`` edge, and the output buffer's
+       credit check within 200 shift cycles.
+     - Every functional assertion (engine, engine pack, input port, output
+       buffer, SRAM wrappers) is masked while ``scan_en`` is high. The
+       netlist does not change, since assertions are not synthesized. The
+       checks stay on in capture cycles (specification, section 5.3).
+     - ``make sim-shift`` (``tb/fbc_shift_tb.sv``): shift entered with a
+       P = 8 band in flight, 256 ``clk_scan`` cycles with ``clk_core``
+       stopped or running, then reset, sync and the band again, which must
+       match its function-mode output. It failed on the engine's check on
+       the RTL before the mask, and passes in all five configurations' own
+       scripts and in CI. Synthesized netlist and final DEFs unchanged
+       (run full10). Closed.
+   * - S2
+     - medium
+     - The skew within ``clk_core`` left out the 15 divider registers,
+       which hang on their own taps ahead of the tree, although some carry
+       data into ``clk_core`` logic. The README's 19.8 to 22.8 ps were the
+       tree's alone.
+     - The skew check measures every register of the domain, divider
+       registers included, and the crossing-skew report gives both
+       figures. The miss stands in the pending list with its figures at SS
+       and FF for each configuration, and the check fails above them.
+       Meeting 60 ps needs the dividers' data flops on the balanced tree,
+       a new layout of each configuration, which is not made.
+     - ``make checks`` and ``checks-skew-bad`` (no rows, and the
+       ``clk_core`` row lowered to 1.0 ps) in every configuration's own
+       scripts (run full10). Open: the skew within ``clk_core`` is 216.5 to
+       246.0 ps at SS.
+   * - S3
+     - low
+     - The floorplan check took its utilization, aspect and density targets
+       from the settings that it checks, so ``CORE_UTILIZATION = 58`` passed
+       as "target 58 +/- 1".
+     - 63% utilization, 1.4:1 and 65% region density are fixed figures of
+       the script, and each setting is judged against them too.
+     - ``make check-floorplan-setting-bad`` in CI and fbc8's own scripts:
+       ``CORE_UTILIZATION=58`` fails. Closed.
+   * - S4
+     - low
+     - The route gate passed any nonzero overflow as open under a route
+       overflow row, up to the route stage's stop at 60 edges, and the
+       route stage's comment said that any overflow stops it.
+     - Each row gives its counts after repair and at the first global
+       route, and the gate fails a figure above its row's count. The
+       comment is corrected.
+     - ``make check-route-overflow-bad`` in CI and
+       ``NAME-route-gate-overflow-bad`` in fbc8's, the grade's and ECO 2's
+       own scripts: both figures one over the row fail. Closed.
