@@ -611,9 +611,10 @@ run yet it gives the test that will cover it, after "Open:".
        configuration to keep its layout in the checkout was not taken,
        because it would add about 40 minutes to every release run for a
        layout that no later work starts from.
-     - ECO 2's frozen check against the base's final DEF in run eco2-s2.
-       Open: the release run of the five configurations from an empty
-       build folder has not been made.
+     - ECO 2's frozen check against the base's final DEF in run eco2-s2,
+       and the release run full10 of the five configurations from an empty
+       build folder, which rebuilt release 1.1, ECO 1, fbc8, the base and
+       ECO 2 and signed off each. Closed.
    * - M3
      - medium
      - A copy of the fan-in cones of the 27 changed registers
@@ -669,8 +670,10 @@ run yet it gives the test that will cover it, after "Open:".
        grade's layout had run beside the release's, whose serial chain
        (route 560 s, clock trees 249 s, the early sign-off 218 s and the
        tree and bench steps of the derivatives, about 170 s) sets the time.
-       Open: the derivatives' tree steps and the final stage's checks can
-       run beside that chain.
+       A clean clone of commit 64f1241, with the shift-mode bench and the
+       new bad runs, passed 39 steps in 1,645 s at low priority beside
+       release run full10. Open: the derivatives' tree steps and the final
+       stage's checks can run beside that chain.
    * - R3
      - medium
      - The README was about 37,000 characters, with three pictures and five
@@ -696,8 +699,8 @@ run yet it gives the test that will cover it, after "Open:".
      - Only comments changed. Release 1.1's and fbc8's final DEFs rebuilt
        byte for byte in the CI run of commit 53d03b8 (``fa9a3f64...`` and
        ``a380ddb1...``), with the grade's new ECO stage settings unset for
-       them. ECO 1's final DEF is rebuilt only by ``make signoff``, whose
-       release run has not been made. Partly closed.
+       them. Release run full10 rebuilt ECO 1's final DEF byte for byte
+       (``01939859...``). Closed.
    * - R5
      - low
      - Sign-off read an SRAM clock pin of fbc8 8.4 ps later than the flow,

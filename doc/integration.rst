@@ -478,6 +478,11 @@ surviving mutants                30 of 30 overall and 18 of 20 in control logic.
                                  row-3 compare is logic without function.
 netlist equivalence              ``scan_en`` held at 0 and the 16 scan outputs left out. The  full5
                                  chains are checked by shifting through all 16.
+skew within ``clk_core``         245.2 ps at SS and 142.7 ps at FF over every register, the   full10
+                                 15 divider registers included, which hang on their own taps
+                                 ahead of the tree. Without them it is 22.0 ps at SS.
+RTL assertions in capture        Masked while ``scan_en`` is high, on in capture cycles,      full10
+                                 where they can fire on the state that a shift left.
 ================================ ============================================================ ============
 
 The two surviving mutants are the inverted row-3 compare of an engine's

@@ -6,21 +6,25 @@
 Hagondange-FBC releases
 ==========================
 
-Hagondange-FBC has five releases, each a commit of the project signed off by
+Hagondange-FBC has six releases, each a commit of the project signed off by
 ``make signoff``. Release 1.1 is the block ``fbc``, release 1.2 its ECO 1
 (``fbc_eco1``), release 2.0 the eight-engine derivative ``fbc8`` and release
 2.1 its speed grade ``fbc8_1250``. Release 1.1 keeps the RTL of release 1.0.
-Release 2.2 is in progress. It adds spare cells to the speed grade's base
-and makes ECO 2 on it as a metal-only change, and release 2.1's layout then
-rebuilds at its own commit.
+Release 2.2 adds spare cells to the speed grade's base and makes ECO 2 on it
+as a metal-only change, and release 2.1's layout rebuilds at its own commit.
 
 In the tables below, figures marked "sign-off" are the sign-off command's,
 "flow" marks the flow's report of the same layout, and the others come from
 the project's own checks (``make checks``, ``checks/README.rst``). The own
-checks measure insertion over registers, SRAMs and clock gates.
+checks measure insertion over registers, SRAMs and clock gates. The skew
+within a domain of releases 1.0 to 2.1 left out the 15 divider registers,
+which are ``clk_core`` registers on their own taps ahead of the tree. With
+them, ``clk_core``'s skew misses the 60 ps limit in every release, at 216.5
+to 246.0 ps at SS in run full10, and the tables give the tree's figure
+(design review, row S2).
 
-1 Release 2.2, in progress
-==========================
+1 Release 2.2
+=============
 
 Release 2.2 puts 82 groups of spare cells into the speed grade's layout, a
 new base revision that needs every mask, and makes ECO 2 on that base as a
@@ -29,8 +33,8 @@ width (specification, section 15). The base keeps the grade's name,
 netlist, floorplan and goals, and release 2.1's layout rebuilds at its own
 commit (a2ed897). The base was signed off by run g1250-s7 on its layout
 g1250-r7 (commit 13c6cb0) and ECO 2 by run eco2-s2 on its layout eco2-r4
-(commit 53d03b8); the release run of the five configurations has not been
-made. Their figures are listed below, from sign-off unless marked.
+(commit 53d03b8). Their figures are listed below, from sign-off unless
+marked.
 
 =================================== ======================== ================ ================
 Target                              Limit                    base, g1250-s7   ECO 2, eco2-s2
@@ -50,6 +54,21 @@ Nets rerouted                       14 (goal)                                 14
 
 The run record is ``runs/eco2.rst``, and the review rows are those of the
 design review, section 7.
+
+Release 2.2 is commit 842541e, signed off by run full10. ``make signoff
+SIGNOFF_ARGS=--record`` ran in a fresh clone beside the lock folder, with an
+empty build folder, and ended with exit 0 after 270 minutes (16,223 s). It
+built release 1.1, ECO 1, fbc8, the grade's base and ECO 2 from the sources
+and passed every own script on each. The verdicts were ``SIGNOFF PASS fbc: 28 passed``, ``SIGNOFF PASS fbc_eco1: 29 passed``, ``SIGNOFF PASS fbc8: 28 passed``, ``SIGNOFF PASS fbc8_1250: 28 passed`` and ``SIGNOFF PASS fbc8_1250_eco2: 29 passed``
+(``runs/excerpts/signoff_full10.txt``). The final DEFs and the synthesized
+netlists are byte for byte those of a build of commit 60bd0ef, before the
+RTL's assertions were masked in shift mode (final DEFs ``fa9a3f64...``,
+``01939859...``, ``a380ddb1...``, ``186b026c...`` and ``f050eb67...``).
+The commit also holds the shift-mode bench, the skew within ``clk_core``
+over every register, a listed miss of 216.5 to 246.0 ps at SS
+(``runs/excerpts/crossing_skew_full10.txt``), and the floorplan check and
+route gate held to fixed figures and to their pending rows (design review,
+section 8).
 
 2 Release 2.1
 =============
@@ -117,7 +136,7 @@ Setup at SS, both modes             0 ps                     +23.4 ps (sign-off)
 Hold at SS, TT and FF, both modes   0 ps                     +5.3 ps at FF (sign-off)         met
 Loop stage 1 and 2 setup            one core period each     +20.0 and +29.8 ps (flow)        met
 Crossing skew at SS and FF          60 ps                    43.6 ps at SS, 32.4 at FF        met
-Skew within a domain                60 ps                    24.6 ps (clk_core at SS)         met
+Skew within a domain                60 ps                    24.6 ps (clk_core at SS)         see note
 clk_core insertion                  380 ps                   354.4 ps at SS                   met
 Divided clock insertion             450 ps                   383.1 ps at SS                   met
 SLVT share                          35%                      11.9%                            met
@@ -240,7 +259,7 @@ Setup at SS, both modes             0 ps                     +42.7 ps (sign-off)
 Hold at SS, TT and FF, both modes   0 ps                     +5.1 ps (sign-off)               met
 Loop stage 1 and 2 setup            one core period each     +39.8 and +55.8 ps (flow)        met
 Crossing skew at SS and FF          60 ps                    38.7 ps at SS, 33.4 at FF        met
-Skew within a domain                60 ps                    20.3 ps (clk_half at SS)         met
+Skew within a domain                60 ps                    20.3 ps (clk_half at SS)         see note
 clk_core insertion                  380 ps                   347.9 ps at SS                   met
 Divided clock insertion             450 ps                   373.8 ps at SS                   met
 SLVT share                          35%                      8.2%                             met
@@ -404,7 +423,7 @@ Setup at SS, both modes             0 ps                     +45.9 ps (sign-off)
 Hold at SS, TT and FF, both modes   0 ps                     +5.2 ps (sign-off)               met
 Loop stage 1 and 2 setup            one core period each     +41.7 and +89.2 ps (flow)        met
 Crossing skew at SS and FF          60 ps                    33.1 ps at FF                    met
-Skew within a domain                60 ps                    22.0 ps (clk_core at SS)         met
+Skew within a domain                60 ps                    22.0 ps (clk_core at SS)         see note
 clk_core insertion                  380 ps                   350.0 ps at SS                   met
 Divided clock insertion             450 ps                   370.5 ps at SS                   met
 SLVT share                          35%                      8.3%                             met

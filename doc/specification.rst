@@ -613,7 +613,10 @@ clk_half and clk_quarter, registers and SRAMs    370 to 410 ps
 
 Each divider is tapped from the ``clk_core`` trunk ahead of the ``clk_core``
 tree, outside its balancing, and its output mux drives its own tree. SRAM
-clock pins hang on their domain's register tree.
+clock pins hang on their domain's register tree. The divider registers are ``clk_core``
+registers 200 to 245 ps ahead of the tree at SS, and some of them feed
+``clk_core`` logic, so the skew within ``clk_core`` misses the 60 ps limit
+(216.5 to 246.0 ps at SS, design review, row S2).
 
 13 Derivative fbc8
 ==================

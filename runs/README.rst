@@ -146,6 +146,10 @@ full8    a2ed897    route63q,    SIGNOFF PASS for all four configurations, from 
 full9    0fdd899    the same     SIGNOFF PASS for all four configurations, from an
                                  empty build folder in 172 minutes, after the
                                  ECO stage's procedures were shared
+full10   842541e    the same,    SIGNOFF PASS for all five configurations, from an
+                                 empty build folder in 270 minutes; release 2.2
+                    g1250-r7,
+                    eco2-r4
 ======== ========== ============ ===========================================
 
 The records are:

@@ -297,15 +297,67 @@ to 30 ps of hold in the flow, against the 6.5 ps that sign-off took off
 this pin, and design-rule repair now runs 10% inside the slew limit. The
 flow read hold at FF +7.1 ps on run g1250-r7 and sign-off +4.7 ps.
 
-7 What was not done
+7 Release run full10
+====================
+
+The layouts of commit 60bd0ef were first rebuilt in an empty build folder,
+to measure the skew within ``clk_core`` over every register for the pending
+rows (design review, row S2). That build stopped at ECO 2's stage, which
+copies the base's hold account before any own script has made it. Make
+signoff builds ECO 2 before the grade's own scripts, so the release run
+would have stopped there too. ECO 2's build now runs the base's hold
+account first, and the rebuilt ECO 2 gave the same DEF.
+
+Run full10, ``make signoff SIGNOFF_ARGS=--record`` on commit 842541e in a
+fresh clone beside the lock folder with an empty build folder, ended with
+exit 0 after 270 minutes (16,223 s), with a CI run beside it for its
+first 27 minutes. Every own script of the five
+configurations passed, the new shift-mode bench and the skew, floorplan and
+overflow bad runs included. The verdicts are listed below
+(``excerpts/signoff_full10.txt``).
+
+============== ================ =======
+Configuration  Verdict          Checks
+============== ================ =======
+fbc            SIGNOFF PASS          28
+fbc_eco1       SIGNOFF PASS          29
+fbc8           SIGNOFF PASS          28
+fbc8_1250      SIGNOFF PASS          28
+fbc8_1250_eco2 SIGNOFF PASS          29
+============== ================ =======
+
+The final DEFs and synthesized netlists of all five configurations are
+byte for byte those of the rebuild at 60bd0ef, before the RTL's
+assertions were masked in shift mode, as listed below.
+
+============== ================== ==================
+Configuration  Final DEF          Netlist
+============== ================== ==================
+fbc            ``fa9a3f64...``    ``063354f5...``
+fbc_eco1       ``01939859...``    ``c6a4a6be...``
+fbc8           ``a380ddb1...``    ``200619ad...``
+fbc8_1250      ``186b026c...``    ``200619ad...``
+ECO 2          ``f050eb67...``    ``7a6ac921...``
+============== ================== ==================
+
+The skew within ``clk_core`` over every register, and its figures without
+the divider registers, are listed below at SS and FF
+(``excerpts/crossing_skew_full10.txt``).
+
+============== ================ ================ =================
+Configuration  SS, all (tree)   FF, all (tree)   Divider taps, SS
+============== ================ ================ =================
+fbc            245.2 (22.0) ps  142.7 (20.4) ps  104.8 to 105.8 ps
+fbc_eco1       246.0 (22.8) ps  142.7 (20.4) ps  104.8 to 105.9 ps
+fbc8           216.5 (15.9) ps  130.8 (15.5) ps  131.5 to 132.9 ps
+fbc8_1250      221.0 (19.8) ps  128.7 (13.3) ps  126.1 to 126.7 ps
+ECO 2          221.0 (19.8) ps  128.7 (13.3) ps  126.1 to 126.7 ps
+============== ================ ================ =================
+
+8 What was not done
 ===================
 
-The release run of release 2.2, ``make signoff`` of the five
-configurations from an empty build folder (about four hours), has not been
-made, so ECO 1's final DEF was not rebuilt and the five verdicts were not
-given together. The grade's base and ECO 2 were signed off one by one, in
-runs g1250-s7 and eco2-s2, and the CI run of commit 53d03b8 rebuilt
-release 1.1's and fbc8's final DEFs byte for byte (``fa9a3f64...`` and
-``a380ddb1...``). The stripe run is an extra bench, which a release check
-with ``--release`` does not count. The hold account is not run on ECO 2,
-which adds no cell, so it stays the base's.
+The stripe run is an extra bench, which a release check with ``--release``
+does not count. The hold account is not run on ECO 2, which adds no cell,
+so it stays the base's. The skew within ``clk_core`` is not met, because the
+divider registers' taps were not moved in any layout.
