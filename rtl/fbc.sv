@@ -91,7 +91,7 @@ module fbc
   fbc_in_port u_in_port (
     .clk                 (half_clk),
     .rst                 (half_reset),
-    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .quarter_reset       (quarter_reset),
     .reset_request       (half_request),
     .in_valid            (in_valid),
@@ -121,7 +121,7 @@ module fbc
 
   fbc_line_buffer u_line_buffer (
     .clk        (half_clk),
-    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
     .write_en   (write_en),
     .write_set  (write_set),
     .write_addr (write_addr),
@@ -176,6 +176,7 @@ module fbc
       .clk            (core_clk),
       .rst            (core_reset),
       .scan_en        (scan_en),
+      .scan_mode      (scan_mode),
       .row_load       (row_load[e]),
       .row_index      (row_index),
       .row_data       (row_data),
@@ -231,7 +232,7 @@ module fbc
   fbc_out_buffer u_out_buffer (
     .clk                 (quarter_clk),
     .rst                 (quarter_reset),
-    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .tile_valid          (tile_valid),
     .tile_last           (tile_last),
     .tile_index          (tile_index),

@@ -6,6 +6,7 @@ module fbc_engine (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          scan_mode,
   input  logic                          row_load,
   input  logic [1:0]                    row_index,
   input  logic [511:0]                  row_data,
@@ -275,6 +276,7 @@ module fbc_engine (
     .store_clk (clk),
     .rst       (rst),
     .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .codes     (codes),
     .lengths   (lengths),
     .valid     (stage_valid[5]),
@@ -329,7 +331,7 @@ module fbc_engine (
   // ===========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst && !scan_en) begin
+    if (!rst && !scan_mode) begin
       // The finished-pair store is free when a pair finishes
       if (transfer) begin
         assert (!pair_valid || pair_take);

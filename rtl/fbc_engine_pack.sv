@@ -7,6 +7,7 @@ module fbc_engine_pack (
   input  logic         store_clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic [47:0]  codes,
   input  logic [15:0]  lengths,
   input  logic         valid,
@@ -129,7 +130,7 @@ module fbc_engine_pack (
 
   // Rate control keeps every tile within 512 bits
   always_ff @(posedge clk) begin
-    if (!rst && !scan_en && valid) begin
+    if (!rst && !scan_mode && valid) begin
       assert ({1'b0, base_chunk, base_fill} + {4'd0, pixel_length} <= 10'd512);
     end
   end

@@ -7,7 +7,7 @@ module fbc_in_port
 (
   input  logic                          clk,
   input  logic                          rst,
-  input  logic                          scan_en,
+  input  logic                          scan_mode,
   input  logic                          quarter_reset,
   input  logic                          reset_request,
 
@@ -123,7 +123,7 @@ module fbc_in_port
 
   // The beat count and the position agree on the completing beat
   always_ff @(posedge clk) begin
-    if (!rst && !scan_en && pixel) begin
+    if (!rst && !scan_mode && pixel) begin
       assert (completing_ahead[0] == (row_end && (row == 2'd3)));
     end
   end

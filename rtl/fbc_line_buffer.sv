@@ -4,7 +4,7 @@
 
 module fbc_line_buffer (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         write_en,
   input  logic         write_set,
   input  logic [7:0]   write_addr,
@@ -33,83 +33,83 @@ module fbc_line_buffer (
 
   // Banks, word m of a row in bank m
   fbc_sram_256x128 u_set0_bank0 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[0]),
-    .write_en (set_write[0]),
-    .addr     (set_addr[0]),
-    .wdata    (write_data[127:0]),
-    .rdata    (set_data[0][127:0])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[0]),
+    .write_en  (set_write[0]),
+    .addr      (set_addr[0]),
+    .wdata     (write_data[127:0]),
+    .rdata     (set_data[0][127:0])
   );
 
   fbc_sram_256x128 u_set0_bank1 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[0]),
-    .write_en (set_write[0]),
-    .addr     (set_addr[0]),
-    .wdata    (write_data[255:128]),
-    .rdata    (set_data[0][255:128])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[0]),
+    .write_en  (set_write[0]),
+    .addr      (set_addr[0]),
+    .wdata     (write_data[255:128]),
+    .rdata     (set_data[0][255:128])
   );
 
   fbc_sram_256x128 u_set0_bank2 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[0]),
-    .write_en (set_write[0]),
-    .addr     (set_addr[0]),
-    .wdata    (write_data[383:256]),
-    .rdata    (set_data[0][383:256])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[0]),
+    .write_en  (set_write[0]),
+    .addr      (set_addr[0]),
+    .wdata     (write_data[383:256]),
+    .rdata     (set_data[0][383:256])
   );
 
   fbc_sram_256x128 u_set0_bank3 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[0]),
-    .write_en (set_write[0]),
-    .addr     (set_addr[0]),
-    .wdata    (write_data[511:384]),
-    .rdata    (set_data[0][511:384])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[0]),
+    .write_en  (set_write[0]),
+    .addr      (set_addr[0]),
+    .wdata     (write_data[511:384]),
+    .rdata     (set_data[0][511:384])
   );
 
   fbc_sram_256x128 u_set1_bank0 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[1]),
-    .write_en (set_write[1]),
-    .addr     (set_addr[1]),
-    .wdata    (write_data[127:0]),
-    .rdata    (set_data[1][127:0])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[1]),
+    .write_en  (set_write[1]),
+    .addr      (set_addr[1]),
+    .wdata     (write_data[127:0]),
+    .rdata     (set_data[1][127:0])
   );
 
   fbc_sram_256x128 u_set1_bank1 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[1]),
-    .write_en (set_write[1]),
-    .addr     (set_addr[1]),
-    .wdata    (write_data[255:128]),
-    .rdata    (set_data[1][255:128])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[1]),
+    .write_en  (set_write[1]),
+    .addr      (set_addr[1]),
+    .wdata     (write_data[255:128]),
+    .rdata     (set_data[1][255:128])
   );
 
   fbc_sram_256x128 u_set1_bank2 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[1]),
-    .write_en (set_write[1]),
-    .addr     (set_addr[1]),
-    .wdata    (write_data[383:256]),
-    .rdata    (set_data[1][383:256])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[1]),
+    .write_en  (set_write[1]),
+    .addr      (set_addr[1]),
+    .wdata     (write_data[383:256]),
+    .rdata     (set_data[1][383:256])
   );
 
   fbc_sram_256x128 u_set1_bank3 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[1]),
-    .write_en (set_write[1]),
-    .addr     (set_addr[1]),
-    .wdata    (write_data[511:384]),
-    .rdata    (set_data[1][511:384])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[1]),
+    .write_en  (set_write[1]),
+    .addr      (set_addr[1]),
+    .wdata     (write_data[511:384]),
+    .rdata     (set_data[1][511:384])
   );
 
   // Read data of the set read last

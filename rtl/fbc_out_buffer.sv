@@ -5,7 +5,7 @@
 module fbc_out_buffer (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
+  input  logic         scan_mode,
 
   // Tiles from the packer, stable over the clk_quarter edge
   input  logic         tile_valid,
@@ -59,7 +59,7 @@ module fbc_out_buffer (
 
   // Credits keep the buffer from overflowing
   always_ff @(posedge clk) begin
-    if (!rst && !scan_en && tile_valid) begin
+    if (!rst && !scan_mode && tile_valid) begin
       assert ((tile_count == write_ptr + 8'd1) && (write_ptr - read_ptr < 8'd128));
     end
   end
@@ -92,43 +92,43 @@ module fbc_out_buffer (
 
   // Banks, bits 255:0 of a tile in bank 0
   fbc_sram_64x256 u_set0_bank0 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[0]),
-    .write_en (set_write[0]),
-    .addr     (set_addr[0]),
-    .wdata    (tile_data[255:0]),
-    .rdata    (set_data[0][255:0])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[0]),
+    .write_en  (set_write[0]),
+    .addr      (set_addr[0]),
+    .wdata     (tile_data[255:0]),
+    .rdata     (set_data[0][255:0])
   );
 
   fbc_sram_64x256 u_set0_bank1 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[0]),
-    .write_en (set_write[0]),
-    .addr     (set_addr[0]),
-    .wdata    (tile_data[511:256]),
-    .rdata    (set_data[0][511:256])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[0]),
+    .write_en  (set_write[0]),
+    .addr      (set_addr[0]),
+    .wdata     (tile_data[511:256]),
+    .rdata     (set_data[0][511:256])
   );
 
   fbc_sram_64x256 u_set1_bank0 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[1]),
-    .write_en (set_write[1]),
-    .addr     (set_addr[1]),
-    .wdata    (tile_data[255:0]),
-    .rdata    (set_data[1][255:0])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[1]),
+    .write_en  (set_write[1]),
+    .addr      (set_addr[1]),
+    .wdata     (tile_data[255:0]),
+    .rdata     (set_data[1][255:0])
   );
 
   fbc_sram_64x256 u_set1_bank1 (
-    .clk      (clk),
-    .scan_en  (scan_en),
-    .read_en  (set_read[1]),
-    .write_en (set_write[1]),
-    .addr     (set_addr[1]),
-    .wdata    (tile_data[511:256]),
-    .rdata    (set_data[1][511:256])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .read_en   (set_read[1]),
+    .write_en  (set_write[1]),
+    .addr      (set_addr[1]),
+    .wdata     (tile_data[511:256]),
+    .rdata     (set_data[1][511:256])
   );
 
   // ===========================================================================
@@ -224,7 +224,7 @@ module fbc_out_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && !scan_en && band_event) begin
+    if (!rst && !scan_mode && band_event) begin
       assert (pending < 5'(PENDING_BANDS));
     end
   end

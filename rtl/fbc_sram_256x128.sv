@@ -4,7 +4,7 @@
 
 module fbc_sram_256x128 (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         scan_mode,
   input  logic         read_en,
   input  logic         write_en,
   input  logic [7:0]   addr,
@@ -22,9 +22,9 @@ module fbc_sram_256x128 (
   );
 
   // One port only. Enables still unknown before the first sync and reset
-  // are not taken for a collision, and shift mode's are not functional.
+  // are not taken for a collision, and those of a scan test are not functional.
   always_ff @(posedge clk) begin
-    if (scan_en !== 1'b1) begin
+    if (scan_mode !== 1'b1) begin
       assert (!((read_en === 1'b1) && (write_en === 1'b1)));
     end
   end
