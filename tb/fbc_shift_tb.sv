@@ -26,6 +26,14 @@ module fbc_shift_tb;
   localparam int  SHIFT_CYCLES   = 256;
   localparam real SCAN_PERIOD_NS = 10.0;
 
+  // Scan test with capture, each count drawn from the seed
+  localparam int  HOLD_MIN       = 100;
+  localparam int  HOLD_SPAN      = 101;
+  localparam int  LOAD_MIN       = 20;
+  localparam int  LOAD_SPAN      = 41;
+  localparam int  CAPTURE_MAX    = 4;
+  localparam int  RESET_MIN      = 4;
+
   localparam int  SEND_LIMIT     = 400;
   localparam int  TILE_LIMIT     = 2000;
   localparam int  TAIL_EDGES     = 400;
@@ -85,6 +93,7 @@ module fbc_shift_tb;
   real         period_ns = 0.9;
   int          seed;
   int          core_runs;
+  int          capture;
   int unsigned random_state;
   bit          core_enable = 1'b1;
   bit          settings_done = 1'b0;
@@ -328,8 +337,9 @@ module fbc_shift_tb;
     end
   endtask
 
-  // rst_n low from now, then the release and a sync at E0
-  task automatic reset_and_sync();
+  // rst_n low from now for the given core edges, then the release and a
+  // sync at E0
+  task automatic reset_and_sync(input int reset_edges);
     int fall;
     ports_live = 1'b0;
     ready_seen = 1'b0;
@@ -337,7 +347,7 @@ module fbc_shift_tb;
     fall = edge_count;
     quiet_from = fall + QUIET_EDGES;
     sequence_end = NEVER;
-    wait_edge(fall + RESET_EDGES);
+    wait_edge(fall + reset_edges);
     rst_n = 1'b1;
     e0 = edge_count + SYNC_DELAY;
     sequence_end = e0 + RELEASE_EDGES;
@@ -395,6 +405,18 @@ module fbc_shift_tb;
     end
   endtask
 
+  task automatic pulse_scan(input int cycles);
+    scan_ones = 0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      scan_in = 16'(next_random());
+      scan_ones = scan_ones + $countones(scan_in);
+      #(SCAN_PERIOD_NS / 2.0);
+      clk_scan = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      clk_scan = 1'b0;
+    end
+  endtask
+
   // Shift mode with rst_n high, clk_core stopped or running
   task automatic shift();
     #(period_ns / 2.0);
@@ -412,15 +434,7 @@ module fbc_shift_tb;
     scan_en = 1'b1;
     wait_periods(MODE_PERIODS);
 
-    scan_ones = 0;
-    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
-      scan_in = 16'(next_random());
-      scan_ones = scan_ones + $countones(scan_in);
-      #(SCAN_PERIOD_NS / 2.0);
-      clk_scan = 1'b1;
-      #(SCAN_PERIOD_NS / 2.0);
-      clk_scan = 1'b0;
-    end
+    pulse_scan(SHIFT_CYCLES);
     $display("shifted %0d clk_scan cycles, %0d ones on scan_in", SHIFT_CYCLES, scan_ones);
 
     wait_periods(MODE_PERIODS);
@@ -431,6 +445,57 @@ module fbc_shift_tb;
     core_enable = 1'b1;
     next_edge();
     $display("shift exit, clk_core on from edge %0d", edge_count);
+  endtask
+
+  // Shift, capture and shift again with rst_n high. Both clocks are stopped
+  // at every change of a mode pin, and clk_core runs only beside clk_scan
+  // when +core_runs=1 asks for it.
+  task automatic scan_test(input int load, input int pulses, input int unload);
+    #(period_ns / 2.0);
+    ports_live = 1'b0;
+    capture_mode = CAPTURE_NONE;
+    clk_scan = 1'b0;
+    rst_n = 1'b1;
+    core_enable = 1'b0;
+    $display("scan test entry at %0.3f ns after edge %0d, clk_core %s beside clk_scan", $realtime, edge_count, core_runs ? "running" : "stopped");
+
+    // Load
+    wait_periods(MODE_PERIODS);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_periods(MODE_PERIODS);
+    scan_burst(load);
+    $display("shifted %0d clk_scan cycles, %0d ones on scan_in", load, scan_ones);
+
+    // Capture
+    wait_periods(MODE_PERIODS);
+    scan_en = 1'b0;
+    wait_periods(MODE_PERIODS);
+    scan_burst(pulses);
+    $display("captured on %0d clk_scan cycles", pulses);
+
+    // Unload
+    wait_periods(MODE_PERIODS);
+    scan_en = 1'b1;
+    wait_periods(MODE_PERIODS);
+    scan_burst(unload);
+    $display("shifted %0d clk_scan cycles, %0d ones on scan_in", unload, scan_ones);
+
+    // Back to function mode
+    wait_periods(MODE_PERIODS);
+    scan_en = 1'b0;
+    wait_periods(MODE_PERIODS);
+    scan_mode = 1'b0;
+    wait_periods(MODE_PERIODS);
+    core_enable = 1'b1;
+    next_edge();
+    $display("scan test exit, clk_core on from edge %0d", edge_count);
+  endtask
+
+  task automatic scan_burst(input int cycles);
+    core_enable = core_runs != 0;
+    pulse_scan(cycles);
+    core_enable = 1'b0;
   endtask
 
   // ===========================================================================
@@ -450,6 +515,14 @@ module fbc_shift_tb;
       $fatal(1, "no core_runs");
     end
     core_runs = (text == "1") ? 1 : 0;
+    if (!$value$plusargs("capture=%s", text)) begin
+      text = "0";
+    end
+    if (!(text == "0" || text == "1")) begin
+      $display("BENCH FAIL: +capture=%s, 0 or 1 expected", text);
+      $fatal(1, "bad capture");
+    end
+    capture = (text == "1") ? 1 : 0;
     if (period_ns < 0.1 || period_ns > 100.0) begin
       $display("BENCH FAIL: +period_ns=%f is out of range", period_ns);
       $fatal(1, "bad period");
@@ -458,7 +531,7 @@ module fbc_shift_tb;
     if (random_state == 0) begin
       random_state = 32'h1234567;
     end
-    $display("run core_runs %0d seed %0d period %0.3f ns engines %0d", core_runs, seed, period_ns, fbc_pkg::ENGINES);
+    $display("run core_runs %0d capture %0d seed %0d period %0.3f ns engines %0d", core_runs, capture, seed, period_ns, fbc_pkg::ENGINES);
   endtask
 
   task automatic check_reference();
@@ -489,6 +562,10 @@ module fbc_shift_tb;
   initial begin
     int packet_edge;
     int complete_edge;
+    int hold;
+    int load;
+    int pulses;
+    int unload;
 
     rst_n = 1'b0;
     div_sync = 1'b0;
@@ -505,30 +582,46 @@ module fbc_shift_tb;
 
     // Reference band in function mode
     next_edge();
-    reset_and_sync();
+    reset_and_sync(RESET_EDGES);
     reference_count = 0;
     capture_mode = CAPTURE_REFERENCE;
     send_band("reference band", packet_edge, complete_edge);
     wait_tiles("reference band", complete_edge, reference_count);
     check_reference();
 
-    // Band in flight, then shift
+    // Band in flight, then shift or a whole scan test
     flight_beats = 0;
     flight_last_seen = 1'b0;
     capture_mode = CAPTURE_FLIGHT;
     send_band("band in flight", packet_edge, complete_edge);
-    if (complete_edge >= packet_edge + FLIGHT_EDGES) begin
-      stop_fail($sformatf("band in flight: not complete %0d core cycles after its packet", FLIGHT_EDGES));
+    if (capture) begin
+      hold = HOLD_MIN + int'(next_random() % HOLD_SPAN);
+      load = LOAD_MIN + int'(next_random() % LOAD_SPAN);
+      pulses = 1 + int'(next_random() % CAPTURE_MAX);
+      unload = LOAD_MIN + int'(next_random() % LOAD_SPAN);
+      $display("scan test: %0d core cycles after the packet, shift %0d, capture %0d, shift %0d", hold, load, pulses, unload);
+      // The band completes about 104 core cycles after its packet, so the
+      // shortest holds start the test right after the completing beat.
+      wait_edge(packet_edge + hold);
+    end else begin
+      if (complete_edge >= packet_edge + FLIGHT_EDGES) begin
+        stop_fail($sformatf("band in flight: not complete %0d core cycles after its packet", FLIGHT_EDGES));
+      end
+      wait_edge(packet_edge + FLIGHT_EDGES);
     end
-    wait_edge(packet_edge + FLIGHT_EDGES);
     if (flight_last_seen) begin
       stop_fail("the band in flight left the block before the shift");
     end
     $display("band in flight: %0d of %0d tiles out before the shift", flight_beats, TILE_BEATS);
-    shift();
+    if (capture) begin
+      scan_test(load, pulses, unload);
+      reset_and_sync(RESET_MIN);
+    end else begin
+      shift();
+      reset_and_sync(RESET_EDGES);
+    end
 
     // Back in function mode, the same band again
-    reset_and_sync();
     result_count = 0;
     capture_mode = CAPTURE_RESULT;
     send_band("resent band", packet_edge, complete_edge);
