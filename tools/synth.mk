@@ -43,10 +43,17 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
 
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl $(SYNTH_SDC) design.json $(SYNTH_RTL)
+# gatesyn draws every cell anew when the engine's port list changes, so it
+# reads a copy of the RTL without the engine's scan_mode port, which only
+# checks read (flow/synthesis_text.py).
+SYNTH_TEXT = $(SYNTH_DIR)/text
+
+$(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl $(SYNTH_SDC) design.json $(SYNTH_RTL) flow/synthesis_text.py
 	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_TEXT)
+	python3 flow/synthesis_text.py --out $(SYNTH_TEXT) $(SYNTH_RTL)
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-	    $(SYNTH_DIR) $(SIGNOFF_HOME) "$(SYNTH_VT)" $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_RTL) \
+	    $(SYNTH_DIR) $(SIGNOFF_HOME) "$(SYNTH_VT)" $(SYNTH_TOP) $(SYNTH_SDC) $(addprefix $(SYNTH_TEXT)/,$(SYNTH_RTL)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-04[012]" $(SYNTH_DIR)/synth.log
