@@ -149,9 +149,8 @@ Step Chip                                      Block
 1    pulls ``rst_n`` low for at least 4 core   The core domain is in reset from the 3rd edge,
      cycles, with ``clk_core`` running         and the divided domains from their own 2nd
                                                edge after that. ``in_ready`` and
-                                               ``out_valid`` are low within 16 edges, or
-                                               21 when the divided clocks are held
-                                               (specification, section 5.2).
+                                               ``out_valid`` are low within the bound of
+                                               the specification, section 5.2.
 2    releases ``rst_n``                        All domains stay in reset.
 3    sends a sync, sampled at edge E0, on the  The divider phase is set, and the divided
      second ``clk_core`` edge after ``rst_n``  clocks rise at ``E0 + 8``.

@@ -59,12 +59,18 @@ Pairs start in order, ENGINES to a frame (specification, sections 7 and 8), so
 ``in_ready`` can be low before that beat until every pair of the earlier
 bands has started. With ``out_ready`` high and the compositor at full rate,
 ``in_ready`` is low on up to 316 ``clk_half`` edges before it at seven engines
-and 283 at eight, where a band of P = 1 follows one of P = 64, and on up to 47
-and 31 in a stream of one width (P = 59 at seven engines). These are the largest
-waits of an RTL simulation over every pair of consecutive widths. The pacing
-counts the pairs of earlier bands, not output credits, so under back-pressure
-a completing beat can be taken while the credits hold its band back. Other
-pixel beats are taken as long as a line-buffer set is free.
+and 283 at eight, where a band of P = 1 follows one of P = 64.
+
+In a stream of one width the wait depends on where the stream starts in the
+read frame and in the engine round. At eight engines a band's pairs are read
+in the 4P slots that its beats take, and the wait is at most 31 edges at
+every width. At seven engines a band's reads take 32P/7 slots, and for
+P = 7m + 1 + r (r from 0 to 6) the wait is at most 31 edges, or 4m + 22 - 3r
+where that is more. This is 58 edges at P = 64 and 48 at P = 59.
+
+The pacing counts the pairs of earlier bands, not output credits, so under
+back-pressure a completing beat can be taken while the credits hold its band
+back. Other pixel beats are taken as long as a line-buffer set is free.
 
 3.2 Output
 ----------
@@ -117,9 +123,8 @@ a packet with FS inside a band              the partial band is discarded, the n
 ``out_ready`` low                           reads stop, the output buffer fills, then the distributor and
                                             the input port stop, in that order
 ``in_valid`` low                            reads of the band wait for its completing beat
-``rst_n`` low during a transfer             ``in_ready`` and ``out_valid`` fall within 16 ``clk_core``
-                                            cycles, or 21 when the divided clocks are held
-                                            (specification, section 5.2), every band in
+``rst_n`` low during a transfer             ``in_ready`` and ``out_valid`` fall within the bound of the
+                                            specification, section 5.2, and every band in
                                             flight is lost
 off-phase sync during a transfer            as ``rst_n``, from edge ``E0 + 2``
 in-phase sync                               no effect, except that it ends the hold of an earlier

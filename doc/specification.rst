@@ -308,7 +308,7 @@ Event                                Result
                                      and the divided domains from their own 2nd edge after that;
                                      ``in_ready`` and ``out_valid`` are low within 16 edges, or
                                      within 21 when the divided clocks are held during them
-                                     (22 from power-up)
+                                     (24 from power-up)
 ``rst_n`` rises                      all domains stay in reset
 first sync after ``rst_n`` rises     sets the phase (section 5.1) at edge E0
 edge ``E0 + 24``                     the core domain leaves reset
@@ -324,8 +324,10 @@ that edge is dropped. The divided domains are in reset from their own 2nd
 edge, and their flops, ``out_valid`` included, clear on the 3rd. With ``rst_n``
 falling after edge F, ``out_valid`` is therefore low by edge ``F + 15``. Every
 edge on which the divided clocks are held (section 5.1) delays it by one, up
-to six after a sync and seven from power-up, where the divider's hold window
-is random, so the bound is ``F + 21``, or ``F + 22`` from power-up.
+to six after a sync, so the bound is ``F + 21``. From power-up, the divider's
+random hold of up to seven edges can fall in that time as well as the first
+sync's. ``out_valid`` is then low by edge 24 or ``F + 21``, whichever is
+later, so the bound is ``F + 24``.
 
 ``rst_n`` passes a two-flop synchronizer, so the first ``clk_core`` edge after
 it rises can go either way. The releasing sync must be sampled on the second
