@@ -480,8 +480,11 @@ netlist equivalence              ``scan_en`` held at 0 and the 16 scan outputs l
 skew within ``clk_core``         245.2 ps at SS and 142.7 ps at FF over every register, the   full10
                                  15 divider registers included, which hang on their own taps
                                  ahead of the tree. Without them it is 22.0 ps at SS.
-RTL assertions in capture        Masked while ``scan_en`` is high, on in capture cycles,      full10
-                                 where they can fire on the state that a shift left.
+RTL assertions on leaving        Masked while ``scan_mode`` is high. As ``scan_mode`` falls,  full11
+scan mode                        a clock mux can give a divided clock an edge, and
+                                 ``clk_core`` edges before the domain reset takes run on the
+                                 state that the scan test left. A check can fire on either
+                                 (``make sim-shift-exit``), with function undefined there.
 ================================ ============================================================ ============
 
 The two surviving mutants are the inverted row-3 compare of an engine's

@@ -362,9 +362,11 @@ needed. Chains are split between the domains in proportion to their flop
 counts. No chain ends on a synchronizer's first stage. The scan ports stand
 in the RTL, with ``scan_out`` tied low there, and the chains are stitched in
 the layout. Clock gates take ``scan_en`` as their test enable. The RTL's
-assertions are masked while ``scan_en`` is high, because function is
-undefined in shift mode. They stay on in capture cycles (``scan_mode`` high,
-``scan_en`` low), where they can fire on state that a shift left.
+assertions are masked while ``scan_mode`` is high, in shift and in capture
+cycles (``scan_en`` low), because function is undefined until the block is
+reset and synced again. Only these checks read the engine's ``scan_mode``
+port, and synthesis reads the RTL without it, since a change of the engine's
+port list would give a new netlist for every layout.
 
 6 Ports
 =======
