@@ -70,6 +70,18 @@ over every register, a listed miss of 216.5 to 246.0 ps at SS
 route gate held to fixed figures and to their pending rows (design review,
 section 8).
 
+Run full11 repeated the release run on commit 64e7fe2, after the RTL's checks
+were masked by ``scan_mode`` and the shift-mode bench gained scan tests with
+capture cycles (design review, row S5). It ended with exit 0 after 257
+minutes (15,449 s), with a CI run beside it for its first 30 minutes, and
+gave the same five verdicts with every own script passing
+(``runs/excerpts/signoff_full11.txt``). Synthesis read the RTL without the
+engine's ``scan_mode`` port (``tools/README.rst``, section 2), and the four
+netlists, the five final DEFs and the skew figures are those of run full10.
+The equivalence checks of the final netlists of ECO 1, fbc8, the grade and
+ECO 2 against the RTL passed, and that of release 1.1 passed in the landing
+test of the same commit. ``runs/signoff.csv`` came out unchanged.
+
 2 Release 2.1
 =============
 
@@ -536,6 +548,9 @@ of the commit named.
 ======== ===== ======================= ==============================================================
 Commit   Steps Time                    Conditions and result
 ======== ===== ======================= ==============================================================
+64e7fe2  39    29.5 minutes (1,770 s)  empty ``HOME``, at low priority beside the release run full11,
+                                       final DEFs of release 1.1 and fbc8 rebuilt byte for byte
+                                       (``fa9a3f64...``, ``a380ddb1...``)
 8fb781c  36    25.8 minutes (1,545 s)  nothing else of the project running, the same three DEFs as
                                        f301f9f
 f301f9f  36    25.2 minutes (1,511 s)  empty ``HOME``, nothing else of the project running, final

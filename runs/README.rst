@@ -150,6 +150,9 @@ full10   842541e    the same,    SIGNOFF PASS for all five configurations, from 
                                  empty build folder in 270 minutes; release 2.2
                     g1250-r7,
                     eco2-r4
+full11   64e7fe2    the same     SIGNOFF PASS for all five configurations, from an
+                                 empty build folder in 257 minutes, after the
+                                 checks were masked by ``scan_mode``
 ======== ========== ============ ===========================================
 
 The records are:
