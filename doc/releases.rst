@@ -548,6 +548,9 @@ of the commit named.
 ======== ===== ======================= ==============================================================
 Commit   Steps Time                    Conditions and result
 ======== ===== ======================= ==============================================================
+de0bd80  39    37.6 minutes (2,257 s)  empty ``HOME``, nothing else of the project running, the same
+                                       two DEFs, fbc8's early sign-off 328 s against 210 s at
+                                       64e7fe2; the cause of the spread was not analysed
 64e7fe2  39    29.5 minutes (1,770 s)  empty ``HOME``, at low priority beside the release run full11,
                                        final DEFs of release 1.1 and fbc8 rebuilt byte for byte
                                        (``fa9a3f64...``, ``a380ddb1...``)
